@@ -64,7 +64,7 @@ $(STAMPS)/final: flow/$(DESIGN)/final.tcl FORCE
 	$(stamp)
 
 .PHONY: FORCE all synth floorplan place cts grt route final gds views picture count \
-        check-floorplan check-floorplan-fault check-placed check-targets check-targets-fault check-skew signoff signoff-early \
+        check-floorplan check-floorplan-fault check-placed check-targets check-targets-fault check-skew check-skew-fault signoff signoff-early \
         signoff-gate ci-front ci-flow ci clean
 
 all: final
@@ -169,6 +169,12 @@ picture:
 # Checks
 # ============================================================================
 
+# A fault case passes only when the check exits with a failure and prints
+# its own failing summary, so that a crash is not taken for a catch
+define expect_failure
+	@$(1) > $(2) 2>&1; status=$$?; cat $(2); test $$status -ne 0 && grep -q '$(3)' $(2)
+endef
+
 COUNT_ODB ?= $(BUILD)/placed.odb
 
 count:
@@ -179,17 +185,27 @@ check-floorplan: $(BUILD)/placed.odb
 	  BLOCK_CONFIG=flow/$(DESIGN)/config.mk BLOCK_SETUP=flow/$(DESIGN)/setup.tcl \
 	  $(OPENROAD) flow/checks/floorplan.tcl
 
-check-skew: $(RESULTS)/4_cts.odb
-	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/checks/port_skew.tcl SKEW_ODB=$(ROOT)/$(RESULTS)/4_cts.odb \
-	  SKEW_SDC=$(abspath $(FLOW_SDC)) SKEW_LIMIT_PS=50.8
+# Port registers within 5% of the ECO period of the mean arrival, and the
+# insertion delay within 40% of the core period
+SKEW_ODB  ?= $(RESULTS)/4_cts.odb
+SKEW_RUN   = $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/checks/port_skew.tcl SKEW_SDC=$(abspath $(FLOW_SDC)) \
+             SKEW_LIMIT_PS=50.8 SKEW_INSERTION_PS=420
+
+check-skew: $(SKEW_ODB)
+	$(SKEW_RUN) SKEW_ODB=$(abspath $(SKEW_ODB))
+
+# The same check on a copy with one port register clocked late must fail
+check-skew-fault: $(RESULTS)/4_cts.odb
+	FAULT_IN=$(RESULTS)/4_cts.odb FAULT_OUT=$(BUILD)/fault_skew.odb $(OPENROAD) tests/cases/skew_late_register.tcl
+	$(call expect_failure,$(SKEW_RUN) SKEW_ODB=$(abspath $(BUILD)/fault_skew.odb),$(BUILD)/fault_skew.log,^clock check: [0-9]* failures)
 
 # The same check on a placed copy with one macro turned must fail
 check-floorplan-fault: $(BUILD)/placed.odb
 	FAULT_IN=$(BUILD)/placed.odb FAULT_OUT=$(BUILD)/fault_rotated.odb \
 	  $(OPENROAD) tests/cases/floorplan_rotated_macro.tcl
-	! FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb PLACED_ODB=$(BUILD)/fault_rotated.odb \
+	$(call expect_failure,FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb PLACED_ODB=$(BUILD)/fault_rotated.odb \
 	  BLOCK_CONFIG=flow/$(DESIGN)/config.mk BLOCK_SETUP=flow/$(DESIGN)/setup.tcl \
-	  $(OPENROAD) flow/checks/floorplan.tcl
+	  $(OPENROAD) flow/checks/floorplan.tcl,$(BUILD)/fault_rotated.log,^floorplan check: [0-9]* failed)
 
 # Placed instance count and SLVT share
 TARGETS_ODB ?= $(BUILD)/placed.odb
@@ -201,7 +217,7 @@ check-targets: $(TARGETS_ODB)
 check-targets-fault: $(BUILD)/placed.odb
 	FAULT_IN=$(BUILD)/placed.odb FAULT_OUT=$(BUILD)/fault_slvt.odb FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD) tests/cases/slvt_swap.tcl
-	! TARGETS_ODB=$(BUILD)/fault_slvt.odb $(OPENROAD) flow/checks/targets.tcl
+	$(call expect_failure,TARGETS_ODB=$(BUILD)/fault_slvt.odb $(OPENROAD) flow/checks/targets.tcl,$(BUILD)/fault_slvt.log,^targets: [0-9]* failed)
 
 check-placed: $(BUILD)/placed.odb
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/checks/placed.tcl PLACED_ODB=$(ROOT)/$(BUILD)/placed.odb
@@ -209,8 +225,23 @@ check-placed: $(BUILD)/placed.odb
 signoff-early: $(BUILD)/placed.odb
 	signoff run signoff/$(DESIGN).toml -j 4 --early $(BUILD)/placed.odb
 
-signoff: $(BUILD)/final.gds check-floorplan check-skew
-	signoff run signoff/$(DESIGN).toml
+# The full sign-off: the layout to GDS and views, the project's own scripts
+# with their fault cases, and the command. Every step runs, and the target
+# fails if any of them failed.
+SIGNOFF_SCRIPTS := check-floorplan check-floorplan-fault check-placed check-targets-fault check-skew \
+                   check-skew-fault check-scan-fault xcheck xcheck-selftest
+SIGNOFF_FINAL   := TARGETS_ODB=$(BUILD)/final.odb SCAN_ODB=$(BUILD)/final.odb
+
+signoff: views
+	@failed=""; \
+	for script in $(SIGNOFF_SCRIPTS); do \
+	  $(MAKE) --no-print-directory $$script || failed="$$failed $$script"; \
+	done; \
+	$(MAKE) --no-print-directory check-targets $(SIGNOFF_FINAL) || failed="$$failed check-targets"; \
+	$(MAKE) --no-print-directory check-scan $(SIGNOFF_FINAL) || failed="$$failed check-scan"; \
+	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
 
 # ============================================================================
 # Continuous integration

@@ -15,7 +15,8 @@ estimate_parasitics -placement
 
 # The tree is frozen for the ECO, so the base keeps port registers within 5%
 # of the ECO period of the mean arrival
-set limit_ps [expr {$::env(SKEW_LIMIT_PS)}]
+set limit_ps     [expr {$::env(SKEW_LIMIT_PS)}]
+set insertion_ps [expr {$::env(SKEW_INSERTION_PS)}]
 
 # Registers at the ports, scan and clock ports aside, found through the
 # combinational cells between them and the port
@@ -88,14 +89,18 @@ foreach clock {clk lite_clk} {
     }
     puts [format "%-9s %-5s mean %6.1f ps, registers %6.1f to %6.1f ps, port registers off by up to %5.1f ps at %s" \
       $clock $corner [expr {$mean * 1e12}] $low $high $worst $worst_pin]
-    if {$worst > $limit_ps} {
+    if {$counted == 0 || $worst > $limit_ps} {
+      incr failures
+    }
+    if {$mean * 1e12 > $insertion_ps} {
+      puts [format "%-9s %-5s mean insertion %.1f ps over %.1f ps" $clock $corner [expr {$mean * 1e12}] $insertion_ps]
       incr failures
     }
   }
 }
 
 if {$failures > 0} {
-  puts "port skew: $failures clock and corner pairs over $limit_ps ps"
+  puts "clock check: $failures failures"
   exit 1
 }
-puts "port skew: every port register within $limit_ps ps of its clock's mean arrival"
+puts "clock check: every port register within $limit_ps ps of its clock's mean arrival, insertion within $insertion_ps ps"
