@@ -124,7 +124,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 
 final gds: $(BUILD)/final.gds
 
-$(BUILD)/final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final
+$(BUILD)/final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final $(BUILD)/synth.v
 	$(ORFS) do-finish do-gds
 	cp $(RESULTS)/6_final.odb $(BUILD)/final.odb
 	cp $(RESULTS)/6_final.gds $@

@@ -97,7 +97,8 @@ it.
        in a 162 um core.
      - medium
      - The core is sized from the scan-inserted area and is fixed from the
-       measured area at RTL freeze. At L = 16 it is 189.64 by 247.18 um.
+       measured area at RTL freeze. The frozen core is 189.92 by 247.32 um
+       in a die of 192.10 by 249.73 um.
      - floorplan check (``make check-floorplan``) at every placement, runs 03
        and 08
    * - 11

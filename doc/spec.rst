@@ -510,23 +510,23 @@ The floorplan follows these two flows.
 
 The outline is a rectangle 1.3 high by 1 wide. The core is sized at 52%
 starting utilization over the macros and the scan-inserted cells, as derived in
-the following table. The cell area is that of the L = 16 netlist in the
-synthesis count record in runs/, with each flip-flop counted as its scan
-twin. The flow's floorplan step computes the outline in the same way and is
-the source of the final figures.
+the following table. The cell area is that of the frozen RTL's netlist, with
+each flip-flop counted as its scan twin, as the flow's floorplan step measured
+it in run 11. The outline is fixed at these figures from RTL freeze on.
 
 =======================  ==============  ======================================
 Quantity                 Value           Derivation
 =======================  ==============  ======================================
 Data macros              11,236 um2      8 x 16.72 x 84.0
 Tag and window macros    438 um2         2 x 6.08 x 16.8 + 8.36 x 28.0
-Standard cells           12,690 um2      scan-inserted area at L = 16
-Core area                46,854 um2      (12,690 + 11,674) / 0.52
-Die                      191.80 x        width for that core area and 1.08 um
-                         249.34 um       margins, rounded up to 0.1 um, and
+Standard cells           12,758 um2      scan-inserted area of the frozen RTL
+Core area                46,985 um2      (12,758 + 11,674) / 0.52
+Die                      192.10 x        width for that core area and 1.08 um
+                         249.73 um       margins, rounded up to 0.1 um, and
                                          height 1.3 x width
-Core                     189.64 x        die less 1.08 um on each side
-                         247.18 um
+Die area                 47,973 um2      192.10 x 249.73
+Core                     189.92 x        die less 1.08 um on each side, the
+                         247.32 um       top edge on the row grid
 =======================  ==============  ======================================
 
 8.2 Regions
@@ -558,30 +558,30 @@ East band      16.5 um, full height      ``wgt_*`` output registers beside
 Keep-outs of 2 um surround the macros, and no row narrower than 14 um is left
 beside a macro. The columns are placed from the east core edge, and the west
 band takes the width that remains. The widths across the core add up as in the
-following table, with x measured from the west core edge before the macros
-snap to the placement grid.
+following table, with x measured from the west core edge of the frozen
+outline, as the floorplan step of run 11 placed the macros.
 
 ============  ======  ================  ===================================
 Item          Width   x range (um)      Rows
 ============  ======  ================  ===================================
-West band     62.26   0 to 62.26        60.26 um, after the keep-out of A
-Column A      16.72   62.26 to 78.98    none
-Channel 1     22.00   78.98 to 100.98   18 um, after two keep-outs
-Column B      16.72   100.98 to 117.70  none
-Column C      16.72   117.70 to 134.42  none, abutting B
-Channel 2     22.00   134.42 to 156.42  18 um, after two keep-outs
-Column D      16.72   156.42 to 173.14  none
-East band     16.50   173.14 to 189.64  14.5 um, after the keep-out of D
+West band     62.54   0 to 62.54        60.54 um, after the keep-out of A
+Column A      16.72   62.54 to 79.26    none
+Channel 1     22.00   79.26 to 101.26   18 um, after two keep-outs
+Column B      16.72   101.26 to 117.98  none
+Column C      16.72   117.98 to 134.70  none, abutting B
+Channel 2     22.00   134.70 to 156.70  18 um, after two keep-outs
+Column D      16.72   156.70 to 173.42  none
+East band     16.50   173.42 to 189.92  14.5 um, after the keep-out of D
 ============  ======  ================  ===================================
 
 The east band is 0.5 um wider than its 14 um of rows and the keep-out, because
 column D moves by up to that much when it snaps to the tracks. In height, the
 two macros of a column take 2 x 84.0 = 168 um from the south core edge. The
-north band keeps the remaining 79.18 um, 77.18 um of it in rows above the 2 um
+north band keeps the remaining 79.30 um, 77.30 um of it in rows above the 2 um
 keep-out.
 
 Outside the macros and their keep-outs, about 33,000 um2 of the core is left
-for rows, and the 12,690 um2 of scan-inserted cells fill about 38% of it. The
+for rows, and the 12,758 um2 of scan-inserted cells fill about 38% of it. The
 rest is needed for timing repair and for the hold delay cells of the macros'
 inputs (section 8.5).
 

@@ -25,7 +25,16 @@ Run  What                    Stage        WNS (ps)   TNS (ps)      Hold    Overf
 08   counters registered     placement    -52        -2,306        n/a     n/a        n/a    13,412     08_placement_committed.rst
 09   run 08, scan shift      placement    n/a        n/a           n/a     n/a        n/a    n/a        09_scan_shift.rst
 10   run 08, tree and route  global rte   -17        -118          +14.2   0          n/a    15,159     10_clock_tree_global_route.rst
+11   RTL freeze, sign-off    GDS          -105       -326          +3.7    0          4      15,159     11_full_signoff.rst
 ===  ======================  ===========  =========  ============  ======  =========  =====  =========  ===================================
 
 Hold, global route overflow and DRC are judged from the clock tree, the
 global route and the detailed route on.
+
+2. RTL freeze
+=============
+
+The RTL is frozen at commit 9723440, the RTL of runs 08 to 11. Its
+scan-inserted cell area is 12,758 um2, with 11,674 um2 of macros, and at 52%
+starting utilization and 1.3 high by 1 wide the die is 192.10 um wide and
+249.73 um high (47,973 um2), with a core of 189.92 by 247.32 um (run 11).

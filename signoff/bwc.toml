@@ -60,8 +60,25 @@ from   = ["rst_n", "lite_rst_n"]
 modes  = ["func"]
 reason = "asynchronous resets, each through a two-stage synchronizer in its own clock domain"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "lite_rst_n"]
-modes  = ["shift"]
-reason = "in shift mode every flip-flop loads its scan input, so the resets reach no register"
+# ----------------------------------------------------------------------------
+# Constant outputs and unread inputs
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]", "m_axi_araddr[5]", "m_axi_araddr[6]", "m_axi_araddr[7]", "m_axi_arlen", "m_axi_arsize", "m_axi_arburst"]
+reason = "every fill is an incrementing burst of three 64-byte beats from a 256-byte aligned record"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the AXI4-Lite slave answers OKAY or SLVERR only"
+
+[[allow]]
+what   = "unread_input"
+names  = ["req_data[26]", "req_data[27]", "req_data[28]", "req_data[29]", "req_data[30]", "req_data[31]"]
+reason = "reserved bits of the delivery request"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "the AXI4-Lite registers are whole 32-bit words"

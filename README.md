@@ -10,6 +10,8 @@ six cycles after the delivery request. It holds 128 beams in eight
 window. The block is one flat level, `bwc`, in ASAP7 at 952.32 MHz. The
 revision `bwc_eco` at 983.04 MHz is not started.
 
+The final layout of run 11 is in [runs/final_layout.png](runs/final_layout.png).
+
 ![Placed layout of bwc, run 08](runs/placement.png)
 
 The placed layout of run 08 above shows the four columns of data macros
@@ -19,18 +21,24 @@ the fenced east band of output registers.
 ## Status
 
 The design is **not signed off**. Only a `SIGNOFF PASS` of the `signoff`
-command at every level counts as sign-off, and no full sign-off run has been
-made yet. The front checks (lock, design, bench, coverage, mutants), the
-early constraint check on the placed database and the project's own
-floorplan, placement and target checks pass in CI. The placed design meets
-the plan's pre-route timing goal at the SS corner. After the clock tree and
-the global route (run 10) setup misses by 16.9 ps, hold is met with 14.2 ps
-to spare and the route has no overflow. Detailed routing, GDS, the full
-sign-off run, RTL freeze and the ECO revision are open.
+command at every level counts as sign-off. The block is one flat level, so
+its sign-off timing is the flat timing. The RTL is frozen at commit 9723440
+(die 192.10 by 249.73 um, 47,973 um2). The first full sign-off run (run 11,
+on the routed GDS of that RTL, both modes) gave `SIGNOFF FAIL`: 21 checks
+passed, among them the bench, gate-level simulation, coverage, mutants,
+equivalence, DRC, LVS and power, and 7 failed. Setup misses by 105.0 ps at
+SS, 376 pins miss the slew limit, four scan outputs have no port buffer, port
+registers lie up to 55.0 ps from the mean clock arrival (limit 52.5 ps), the
+router left 4 M4 spacing markers between stacked data macros, and static IR
+drop reaches 4.67%. The structure and crossings failures came from entries
+missing in the configuration, which now lists them. Every miss stands in
+`signoff/pending` with its figure. The routed-database ECO stage and the
+revision `bwc_eco` are not started.
 
 The measured results are compared with the targets in the following table.
 Figures marked CI come from `make ci` on a clean clone of commit dae46cc,
-with an empty HOME (RTL as of commit 9723440). Run records are in [runs/](runs/README.rst).
+with an empty HOME (RTL as of commit 9723440). Figures marked run 11 come from
+the full sign-off run on the flow of commit 707e29f. Run records are in [runs/](runs/README.rst).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -45,13 +53,16 @@ with an empty HOME (RTL as of commit 9723440). Run records are in [runs/](runs/R
 | Outline | 1.3 high by 1 wide | 249.73 um high by 192.10 um wide | floorplan check, CI |
 | Placed instances | about 51,000 (estimate) | 97,524 placed, 116,929 after the clock tree | runs 08 and 10 |
 | SLVT share | at most 15% in the base, 28% cap | 0% | run 08 |
-| Port registers from the mean clock arrival | within 50.8 ps | 40.9 ps | run 10 |
+| Port registers from the mean clock arrival, estimated wires | within 50.8 ps | 40.9 ps | run 10, `make check-skew` |
 | Setup and hold after global route (SS and FF, estimated wires) | met | setup -16.9 ps, hold +14.2 ps | run 10 |
 | Global route overflow | 0 | 0 | run 10 |
 | Scan chains | 16, each in one clock domain, shifting | 16 chains shift (15 of 1,074, one of 87) | scan check, CI |
-| Setup and hold at SS and FF, both modes, extracted | met at 952.32 MHz | not run | open |
-| Static IR drop | at most 3% per rail | not run | open |
-| DRC and LVS | no class beyond a stock block's | not run | open |
+| Setup and hold at SS and FF, both modes, extracted | met at 952.32 MHz | setup -105.0 ps (15 endpoints), hold +3.7 ps | signoff, run 11 |
+| Port registers from the mean clock arrival, extracted | within 52.5 ps | 55.0 ps | signoff, run 11 |
+| Slew limit | met | 376 pins over at SS | signoff, run 11 |
+| Static IR drop | at most 3% per rail | 4.41% VDD, 4.67% VSS | signoff, run 11 |
+| DRC and LVS | no class beyond a stock block's | pass (router: 4 M4 spacing markers) | signoff, run 11 |
+| Power, func workload | reported | 103.6 mW | signoff, run 11 |
 | Timing ECO to 983.04 MHz | within 28% SLVT and 4% of instances | not started | open |
 
 The open items and their figures are listed in `signoff/pending`. The
@@ -78,7 +89,7 @@ The project needs these tools on the machine, and CI stops if one is missing:
 | `make model` | the two Murphi protocol models and their counterexample cases |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stage by stage, each restarting when the content of its inputs changes |
 | `make views` | the hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC per mode |
-| `make signoff` | the whole flow to GDS and the full sign-off run |
+| `make signoff` | the whole flow to GDS and views, the own checks with their fault cases (floorplan, placement, targets, skew and insertion, scan shift on the final database, four-state reset), and the full sign-off run |
 
 The build folder is `build/`. A full `make signoff` takes hours and runs
 outside CI.
