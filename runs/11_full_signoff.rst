@@ -74,8 +74,14 @@ the AXI4 read port, bit 0 of both AXI4-Lite responses) and the unread inputs
 as the specification defines them. They are now listed under ``[[allow]]``
 with their reasons, and the shift-mode reset entry, which matched nothing
 because sign-off searches no crossing in shift mode, was removed. A run with
-``--only structure,crossings`` on this database judged that change, and the
-next full run must judge it again.
+``--only structure,crossings`` on this database then passed both::
+
+    PASS  structure    7 of 7 items passed, 37 s
+            note: constant outputs that are listed: 23
+            note: unread inputs that are listed: 10
+    PASS  crossings    3 of 3 items passed, 69 s
+
+The next full run must judge them again with the rest.
 
 The setup path is the section-table read that also limited placement. The
 extracted wires of the routed path are about 88 ps slower than the global

@@ -31,7 +31,8 @@ SS, 376 pins miss the slew limit, four scan outputs have no port buffer, port
 registers lie up to 55.0 ps from the mean clock arrival (limit 52.5 ps), the
 router left 4 M4 spacing markers between stacked data macros, and static IR
 drop reaches 4.67%. The structure and crossings failures came from entries
-missing in the configuration, which now lists them. Every miss stands in
+missing in the configuration, which now lists them, and a run of those two
+checks alone on the same database then passed. Every miss stands in
 `signoff/pending` with its figure. The routed-database ECO stage and the
 revision `bwc_eco` are not started.
 
