@@ -103,7 +103,14 @@ on estimated wires reads 55.0 ps extracted, over the 52.5 ps of sign-off's
 4. Not run
 ==========
 
-The routed-database ECO, the hand-off views (``make views``) and the scan
-shift on the final database were not run in this run. The layout picture of
+After the sign-off run, the project's scan shift simulation ran on the
+final netlist (``make check-scan SCAN_ODB=build/bwc/final.odb``), once its
+netlist writer also left out the fill and decap cells, and every chain
+shifted::
+
+    chain 15  lite_clk  length   87  inverting  traced   87 inverting  compared 256  errors 0  pass
+    SCAN PASS 16 of 16 chains
+
+The routed-database ECO and the hand-off views (``make views``) were not run. The layout picture of
 the final database is ``final_layout.png``, drawn by ``make picture``
 without the signal wires.

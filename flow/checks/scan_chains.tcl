@@ -72,9 +72,9 @@ dict for {chain entry} $stitched {
 }
 close $out
 
-# Tap cells have no Liberty view, so they leave the netlist
+# Tap, fill and decap cells have no logic view, so they leave the netlist
 foreach inst [$block getInsts] {
-  if {[string match TAPCELL* [[$inst getMaster] getName]]} {
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} {
     odb::dbInst_destroy $inst
   }
 }

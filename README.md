@@ -57,7 +57,7 @@ the full sign-off run on the flow of commit 707e29f. Run records are in [runs/](
 | Port registers from the mean clock arrival, estimated wires | within 50.8 ps | 40.9 ps | run 10, `make check-skew` |
 | Setup and hold after global route (SS and FF, estimated wires) | met | setup -16.9 ps, hold +14.2 ps | run 10 |
 | Global route overflow | 0 | 0 | run 10 |
-| Scan chains | 16, each in one clock domain, shifting | 16 chains shift (15 of 1,074, one of 87) | scan check, CI |
+| Scan chains | 16, each in one clock domain, shifting | 16 chains shift (15 of 1,074, one of 87), placed and final netlists | scan check, CI and run 11 |
 | Setup and hold at SS and FF, both modes, extracted | met at 952.32 MHz | setup -105.0 ps (15 endpoints), hold +3.7 ps | signoff, run 11 |
 | Port registers from the mean clock arrival, extracted | within 52.5 ps | 55.0 ps | signoff, run 11 |
 | Slew limit | met | 376 pins over at SS | signoff, run 11 |
