@@ -124,7 +124,9 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 
 final gds: $(BUILD)/final.gds
 
-$(BUILD)/final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final $(BUILD)/synth.v
+# The sign-off run reads synth.v beside the GDS. It follows 1_synth.odb, which
+# already restarts the stages in between, so its date does not count here.
+$(BUILD)/final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final | $(BUILD)/synth.v
 	$(ORFS) do-finish do-gds
 	cp $(RESULTS)/6_final.odb $(BUILD)/final.odb
 	cp $(RESULTS)/6_final.gds $@

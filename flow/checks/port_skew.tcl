@@ -89,7 +89,10 @@ foreach clock {clk lite_clk} {
     }
     puts [format "%-9s %-5s mean %6.1f ps, registers %6.1f to %6.1f ps, port registers off by up to %5.1f ps at %s" \
       $clock $corner [expr {$mean * 1e12}] $low $high $worst $worst_pin]
-    if {$counted == 0 || $worst > $limit_ps} {
+    if {$counted == 0} {
+      puts [format "%-9s %-5s no port register found" $clock $corner]
+      incr failures
+    } elseif {$worst > $limit_ps} {
       incr failures
     }
     if {$mean * 1e12 > $insertion_ps} {
