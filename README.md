@@ -37,7 +37,7 @@ checks alone on the same database then passed. Every miss stands in
 revision `bwc_eco` are not started.
 
 The measured results are compared with the targets in the following table.
-Figures marked CI come from `make ci` on a clean clone of commit dd57270,
+Figures marked CI come from `make ci` on a clean clone of commit 5a09d5a,
 with an empty HOME (RTL as of commit 9723440). Figures marked run 11 come from
 the full sign-off run on the flow of commit 707e29f. Run records are in [runs/](runs/README.rst).
 
