@@ -121,3 +121,14 @@ max = 0.0
 figure = "fill_interval_excess_cycles"
 value = "bench_fill_interval_cycles - max(3, 64 / bench_fill_lanes)"
 max = 0.0
+
+# ---------------------------------------------------------------------------
+# Outline, fixed at RTL freeze: 52% starting utilization of the scan-inserted
+# cells (12,758 um2) and macros (11,674 um2), 1.3 high by 1 wide, giving a die
+# of 192.10 um by 249.73 um. Both revisions keep it.
+# ---------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+min = 47950.0
+max = 48000.0
