@@ -114,11 +114,12 @@ Specification, section 9.
 ========
 
 The block has one supply pair, VDD and VSS. Its grid runs from the M1 rails
-through M5 and M6 straps to M8 and M9, which carry no signals, and the chip
-connects to the block's top straps. The static IR drop within the block is at
-most 3% of the supply on each rail, judged from source points that stand for
-the chip's bumps over the block. The chip's grid and bumps add their drop to
-this share, and the chip's budget must allow for both.
+through M5 to M8 straps up to M9 straps at a 21.6 um pitch, which carry no
+signals and are the block's supply pins. The chip must connect to every M9
+strap along its length. The static IR drop within the block is at most 3% of
+the supply on each rail, judged with the block fed over its M9 straps. The
+chip's grid and bumps add their drop to this share, and the chip's budget must
+allow for both.
 
 The figures for IR analysis are estimates, because the macros have
 typical-only models. They are listed in the following table.

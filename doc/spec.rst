@@ -544,8 +544,8 @@ West band      62 um wide, full height   request and descriptor input
                                          reset logic at its south end
 Data macros    four columns A to D of    A and C mirrored (MY) with pins
                two macros each, rows     facing east, B and D unmirrored (R0)
-               abutting, flush with the  with pins facing west, B and C back
-               south core edge           to back
+               2.16 um apart, flush      with pins facing west, B and C back
+               with the south core edge  to back
 Channel 1      22 um, between A and B    slices of macros A and B, their lanes
                                          and fill-buffer slices
 Channel 2      22 um, between C and D    slices of macros C and D
@@ -576,9 +576,19 @@ East band     16.50   173.42 to 189.92  14.5 um, after the keep-out of D
 
 The east band is 0.5 um wider than its 14 um of rows and the keep-out, because
 column D moves by up to that much when it snaps to the tracks. In height, the
-two macros of a column take 2 x 84.0 = 168 um from the south core edge. The
-north band keeps the remaining 79.30 um, 77.30 um of it in rows above the 2 um
-keep-out.
+two macros of a column and the gap between them take 2 x 84.0 + 2.16 =
+170.16 um from the south core edge. The north band keeps the remaining
+77.16 um, 75.16 um of it in rows above the 2 um keep-out.
+
+The gap between the two macros of a column is set by the M4 rules. The lowest
+pin of the upper macro (``rd_out[0]``, 48 nm above its lower edge) must stand
+72 nm from the lower macro's M4 obstruction, which is the spacing of a wide
+shape to a minimum-width wire. Any gap of 24 nm or more meets that. The gap
+is 2.16 um, the smallest common multiple of the 0.27 um row height and the
+48 nm M4 track pitch, so that both macros of a column keep the same track
+alignment. It is narrower than the two keep-outs, so no row is cut into it.
+Run 11 placed the macros abutting, and each column's upper macro then had one
+M4 spacing marker at that pin.
 
 Outside the macros and their keep-outs, about 33,000 um2 of the core is left
 for rows, and the 12,758 um2 of scan-inserted cells fill about 38% of it. The
@@ -597,26 +607,52 @@ Signal routing uses M1 to M7.
 8.4 Power grid
 --------------
 
-The grid runs from the M1 rails through M5 and M6 straps up to M8 and M9, which
-carry no signals. The macros' horizontal M4 rails are joined by M5 straps over
-the macros. The power and drop figures are estimates, because the macros' power
-is given for typical-only models. They are derived in the
-following table.
+The grid runs from the M1 and M2 rails through M5 and M6 straps at 5.4 um, M7
+and M8 straps at 10.8 um, to M9 straps at 21.6 um. M8 and M9 carry no signals,
+and the M9 straps are the block's supply pins, over which the chip feeds it.
+The data macros' horizontal M4 rails are joined by the core grid's M5 straps,
+at least three of each net across each 16.72 um macro. The tag and window
+macros are narrower than the strap pitch and draw about four times the current
+density of the logic, so they get M5 straps of their own every 1.08 um, joined
+to their rails and to the core grid's M6. The power and drop figures are
+estimates, because the macros' power is given for typical-only models. They
+are derived in the following table, from the power measured in run 11.
 
 ========================  ===============  ====================================
 Quantity                  Value            Derivation
 ========================  ===============  ====================================
+Block power               103.6 mW         sign-off at the workload, run 11
 Macro power               31 mW            8 x 3.5 mW + 3 x 1.0 mW at full rate
-Block power               about 100 mW     macros and about 69 mW of cells
-Power density             about 2.1 W/mm2  100 mW over 0.0469 mm2
-Supply current            about 143 mA     100 mW at 0.70 V (typical)
-Data macro current        5.0 mA each      3.5 mW at 0.70 V
+Cell power density        about 2.2 W/mm2  103.6 mW over 0.0470 mm2 of core
+Current density           3.1 uA/um2       2.2 W/mm2 at 0.70 V (typical)
+Tag macro current         1.4 mA each      1.0 mW at 0.70 V over 102 um2,
+                                           14 uA/um2
 Drop limit                21 mV per rail   3% of 0.70 V
 ========================  ===============  ====================================
 
-The drop is judged from source points that stand for the chip's bumps over the
-block, not from all top straps, because the chip's grid above the block adds
-its drop to the block's.
+Each strap layer collects the current of its pitch and carries it to the
+crossing straps of the layer above. With a current density J, a strap pitch p,
+a strap resistance r per micron and a distance L between the straps that feed
+it, the largest drop along a strap is J p r L^2 / 8. The resistances are the
+extraction rules' sheet values (about 0.46 ohm per square on M5, 0.38 on M6,
+0.40 on M7 to M9). The following table gives the drop of each layer.
+
+========  ========  ========  ===========  ==========  ===========
+Layer     Width     Pitch     Fed every    r           Drop
+========  ========  ========  ===========  ==========  ===========
+M1, M2    0.018 um  rows      5.4 um       46 ohm/um   0.2 mV
+M5        0.12 um   5.4 um    5.4 um       3.9 ohm/um  0.3 mV
+M6        0.288 um  5.4 um    10.8 um      1.3 ohm/um  0.3 mV
+M7        0.544 um  10.8 um   10.8 um      0.7 ohm/um  0.4 mV
+M8        1.6 um    10.8 um   21.6 um      0.25 ohm/um 0.5 mV
+========  ========  ========  ===========  ==========  ===========
+
+The straps add about 2 mV of drop across the logic. The vias and the joins to
+the macros add the rest. In run 11, the grid had M7 and M8 at 21.6 um (about
+4 mV along the straps) and one M5 strap of each net over each tag macro, which
+then carried the macro's whole 1.4 mA, and the drop reached 4.4% at the probe
+tag macro. The macros' own straps spread that current over six straps of each
+net.
 
 8.5 Clock trees
 ---------------
@@ -626,6 +662,24 @@ the register tree, not on a separate macro tree. Because the clock tree is
 frozen for the ECO, the base tree keeps the port registers within 50.8 ps of
 the mean arrival, which is 5% of the ECO period (5% of the base period is
 52.5 ps).
+
+The tree is budgeted as in the following table. Run 11 measured the port
+registers at up to 40.9 ps from the mean on estimated wires after the tree
+and at 55.0 ps with extracted wires after routing, so extraction widens the
+spread by about a third. After the tree is built, each leaf net whose port
+registers arrive more than 30 ps before the mean at SS on estimated wires
+gives those registers a buffer of their own (BUFx2), which delays them by
+about 15 ps.
+
+=============================  ============  ==================================
+Quantity                       Value         Derivation
+=============================  ============  ==================================
+Port register limit            50.8 ps       5% of the ECO period, 1017.3 ps
+Extraction widening            x 1.35        55.0 ps over 40.9 ps, run 11
+Estimated spread allowed       37 ps         50.8 ps / 1.35
+Balancing target               30 ps         leaves 7 ps of the estimate
+Insertion delay limit          420 ps        40% of the base period
+=============================  ============  ==================================
 
 The fast-corner hold of the macros' inputs needs delay cells on most of the
 1,454 macro inputs (8 x 138 data, 2 x 104 tag and 142 window inputs). The

@@ -5,6 +5,7 @@
 
 source $::env(BLOCK_DIR)/setup.tcl
 source $::env(FLOW_LIB_DIR)/clock.tcl
+source $::env(FLOW_LIB_DIR)/ports.tcl
 
 clock_attach_macro_pins $::bwc_macro_clocks
 set_propagated_clock [all_clocks]
@@ -18,6 +19,16 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(BWC_SDC)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Port registers
+# Extracted wires spread the arrivals about a third wider than the estimate,
+# so early port registers are delayed to within 30 ps of the mean here.
+set port_registers [port_register_names]
+foreach clock {clk lite_clk} {
+  clock_delay_early_registers $clock $port_registers 30.0 BUFx2_ASAP7_75t_L
+}
+detailed_placement
 estimate_parasitics -placement
 report_clock_skew
 

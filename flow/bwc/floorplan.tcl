@@ -25,7 +25,8 @@ proc bwc_macros {master} {
 
 # Data macros
 # Slice m holds bits 128m+127:128m and sits in column m mod 4 (A to D, west
-# to east) of row m / 4, flush with the south core edge. Columns A and C are
+# to east) of row m / 4, the first row flush with the south core edge and the
+# second one the macro gap above it. Columns A and C are
 # mirrored so that their pins face east, B and D face west, so each channel
 # serves the pins of two columns and B and C stand back to back.
 set data_width  [expr {[[$db findMaster $::bwc(data_master)] getWidth] / double($dbu)}]
@@ -46,7 +47,7 @@ foreach inst $data_macros {
     error "floorplan: no slice index in [$inst getName]"
   }
   place_macro -macro_name [$inst getName] \
-    -location [list [lindex $columns [expr {$slice % 4}]] [expr {$core_y + ($slice / 4) * $data_height}]] \
+    -location [list [lindex $columns [expr {$slice % 4}]] [expr {$core_y + ($slice / 4) * ($data_height + $::bwc(macro_gap))}]] \
     -orientation [lindex $orients [expr {$slice % 4}]]
 }
 
@@ -80,7 +81,7 @@ set band_x [expr {round(($column_d + $data_width + $::bwc(keepout)) * $dbu)}]
 set band_x [expr {[$core xMin] + (($band_x - [$core xMin] + $pitch - 1) / $pitch) * $pitch}]
 set band   [odb::dbRegion_create $block east_band]
 $band setRegionType EXCLUSIVE
-set band_top [expr {round(($core_y + 2 * $data_height + 24.0) * $dbu)}]
+set band_top [expr {round(($core_y + 2 * $data_height + $::bwc(macro_gap) + 24.0) * $dbu)}]
 odb::dbBox_create $band $band_x [$core yMin] [$core xMax] $band_top
 set group  [odb::dbGroup_create $band east_band]
 set count  0

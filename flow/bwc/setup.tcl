@@ -16,6 +16,11 @@ set ::bwc(keepout)        2.0
 set ::bwc(min_row)        14.0
 set ::bwc(channel)        22.0
 
+# Stacked data macros stand apart by one common multiple of the row height
+# and the M4 track pitch. Abutted, the lowest pins of the upper macro sat
+# 48 nm from the M4 obstruction of the lower one, where 72 nm are required.
+set ::bwc(macro_gap)      2.16
+
 # Column D keeps 14 um of rows east of its keep-out for the output
 # registers, with half a micron in hand for the macro's snap to the tracks
 set ::bwc(east_band)      [expr {$::bwc(min_row) + $::bwc(keepout) + 0.5}]

@@ -171,20 +171,20 @@ foreach inst $data {
     puts "      [$inst getName] is not flush with the south core edge"
   }
   if {$row == 1} {
-    set abuts 0
+    set below ""
     foreach other $data {
       set o [$other getBBox]
-      if {[$o xMin] == [$box xMin] && [$o yMax] == [$box yMin]} {
-        set abuts 1
+      if {[$o xMin] == [$box xMin] && [$o yMax] <= [$box yMin]} {
+        set below [expr {([$box yMin] - [$o yMax]) / double($dbu)}]
       }
     }
-    if {!$abuts} {
+    if {$below eq "" || $below < $::bwc(macro_gap) - 0.001} {
       set arrangement 0
-      puts "      [$inst getName] does not abut the macro below"
+      puts "      [$inst getName] stands $below um above the macro below (at least $::bwc(macro_gap))"
     }
   }
 }
-check $arrangement "columns A and C mirrored (MY), B and D R0, rows abutting, flush south"
+check $arrangement "columns A and C mirrored (MY), B and D R0, rows $::bwc(macro_gap) um apart, flush south"
 
 set width [[lindex $data 0] getBBox]
 set width [$width getDX]

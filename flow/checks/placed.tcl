@@ -40,6 +40,26 @@ foreach inst [$block getInsts] {
 }
 check [expr {[llength $illegal] == 0}] "macros fixed inside the core ([llength $illegal] not [lrange $illegal 0 4])"
 
+# Output port buffers
+# Every output that switches is driven by a buffer, scan outputs included
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set driver ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [[$iterm getInst] getMaster]
+    }
+  }
+  if {$driver ne "" && ![regexp {^(BUF|TIE)} [$driver getName]]} {
+    lappend unbuffered [$bterm getName]
+  }
+}
+check [expr {[llength $unbuffered] == 0}] \
+  "every switching output driven by a buffer ([llength $unbuffered] not [lrange $unbuffered 0 4])"
+
 # Supplies
 set floating {}
 foreach inst [$block getInsts] {

@@ -149,3 +149,65 @@ proc clock_match_latency {clock reference master} {
   utl::report [format "Clock %s: %d buffers at the root, mean insertion %.1f against %.1f for %s" \
     $clock $count [clock_mean_latency $clock] $target $reference]
 }
+
+# Port registers clocked more than limit before the mean arrival of their
+# clock at the slow corner get a delay buffer in front of their clock pins,
+# one for each leaf net, until none is early or three rounds have passed.
+# The mean is that of every register of the clock, from which the port
+# budgets count.
+proc clock_delay_early_registers {clock registers limit master} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master]
+  set added  0
+  for {set round 0} {$round < 3} {incr round} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set mean  [expr {[dict get $means slow] * 1e12}]
+    set early [dict create]
+    dict for {pin corners} $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      set inst  [$iterm getInst]
+      if {[dict exists $registers [$inst getName]] && [dict get $corners slow] * 1e12 < $mean - $limit} {
+        dict lappend early [[$iterm getNet] getName] $iterm
+      }
+    }
+    if {[dict size $early] == 0} {
+      break
+    }
+    dict for {net_name iterms} $early {
+      set name   "clkbuf_port_${clock}_$added"
+      set buffer [odb::dbInst_create $block $master $name]
+      set output [odb::dbNet_create $block "${name}_net"]
+      $output setSigType CLOCK
+      set x 0
+      set y 0
+      foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] inst_x inst_y
+        incr x $inst_x
+        incr y $inst_y
+        $iterm disconnect
+        $iterm connect $output
+      }
+      [$buffer findITerm A] connect [$block findNet $net_name]
+      [$buffer findITerm Y] connect $output
+      $buffer setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+      $buffer setPlacementStatus PLACED
+      incr added
+    }
+    estimate_parasitics -placement
+    utl::report [format "Clock %s round %d: %d leaf nets with early port registers, mean %.1f ps" \
+      $clock $round [dict size $early] $mean]
+  }
+  lassign [::clock_arrival::measure $clock] name pins means
+  set mean [expr {[dict get $means slow] * 1e12}]
+  set low  0.0
+  set high 0.0
+  dict for {pin corners} $pins {
+    if {[dict exists $registers [[[sta::sta_to_db_pin $pin] getInst] getName]]} {
+      set off  [expr {[dict get $corners slow] * 1e12 - $mean}]
+      set low  [expr {min($low, $off)}]
+      set high [expr {max($high, $off)}]
+    }
+  }
+  utl::report [format "Clock %s: %d delay buffers, port registers %.1f to %.1f ps from the mean" \
+    $clock $added $low $high]
+}
