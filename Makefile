@@ -30,10 +30,10 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 OPENROAD    = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
 RTL           := $(sort $(wildcard rtl/*.sv))
-SHARED_TCL    := flow/$(DESIGN)/setup.tcl $(wildcard flow/lib/*.tcl)
+SHARED_TCL    := flow/$(DESIGN)/setup.tcl flow/lib/ports.tcl flow/lib/scan.tcl
 FLOORPLAN_TCL := $(addprefix flow/$(DESIGN)/,size.tcl pins.tcl scan_swap.tcl floorplan.tcl tapcell.tcl pdn.tcl)
 PLACE_TCL     := flow/$(DESIGN)/global_place.tcl flow/$(DESIGN)/detail_place.tcl
-CTS_TCL       := flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/clock_repair.tcl
+CTS_TCL       := flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/clock_repair.tcl flow/lib/clock.tcl
 
 STAMPS        := $(BUILD)/stamps
 
@@ -60,11 +60,14 @@ $(STAMPS)/cts: $(CTS_TCL) $(SHARED_TCL) FORCE
 $(STAMPS)/grt: flow/$(DESIGN)/connect.tcl FORCE
 	$(stamp)
 
+$(STAMPS)/post_route: flow/$(DESIGN)/post_route.tcl flow/lib/eco.tcl FORCE
+	$(stamp)
+
 $(STAMPS)/final: flow/$(DESIGN)/final.tcl FORCE
 	$(stamp)
 
 .PHONY: FORCE all synth floorplan place cts grt route final gds views picture count \
-        check-floorplan check-floorplan-fault check-placed check-targets check-targets-fault check-skew check-skew-fault signoff signoff-early \
+        check-floorplan check-floorplan-fault check-floorplan-gap-fault check-placed check-placed-fault check-targets check-targets-fault check-skew check-skew-fault check-skew-routed-fault signoff signoff-early \
         signoff-gate ci-front ci-flow ci clean
 
 all: final
@@ -119,8 +122,18 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt
 
 route: $(RESULTS)/5_route.odb
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# The detailed route is kept as routed.odb, so that a change to the repair
+# after it restarts from there
+$(BUILD)/routed.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route
+	cp $(RESULTS)/5_2_route.odb $@
+
+# Slew, setup and hold repair on extracted wires, then fill
+$(RESULTS)/5_route.odb: $(BUILD)/routed.odb $(STAMPS)/post_route
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/$(DESIGN)/post_route.tcl RUN_LOG_NAME_STEM=5_2_post_route \
+	  ROUTED_ODB=$(ROOT)/$(BUILD)/routed.odb REPAIRED_ODB=$(ROOT)/$(RESULTS)/5_2_route.odb \
+	  POST_ROUTE_SDC=$(abspath $(FLOW_SDC))
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 final gds: $(BUILD)/final.gds
 
@@ -155,17 +168,12 @@ $(VIEWS)/$(DESIGN).lef: $(BUILD)/final.gds flow/lib/views.tcl
 # Layout picture
 # ============================================================================
 
-PICTURE_ODB  ?= $(BUILD)/placed.odb
+PICTURE_ODB  ?= $(BUILD)/final.odb
 PICTURE_FILE ?= $(BUILD)/layout.png
-KIT_LEF      := $(FLOW_HOME)/platforms/asap7/lef
-PICTURE_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
-                $(foreach macro,fakeram_256x128 fakeregfile_32x46 fakeregfile_64x64,$(KIT_LEF)/$(macro).lef)
 
 # Drawn from whatever database is there, without rebuilding it
 picture:
-	DEF_ODB=$(PICTURE_ODB) DEF_FILE=$(BUILD)/picture.def $(OPENROAD) flow/lib/def.tcl
-	PICTURE_DEF=$(BUILD)/picture.def PICTURE_FILE=$(PICTURE_FILE) PICTURE_LEFS="$(PICTURE_LEFS)" \
-	  QT_QPA_PLATFORM=offscreen klayout -zz -r flow/lib/picture.py
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_FILE=$(PICTURE_FILE) openroad -no_init -no_splash -exit -python flow/lib/picture.py
 
 # ============================================================================
 # Checks
@@ -193,13 +201,21 @@ SKEW_ODB  ?= $(RESULTS)/4_cts.odb
 SKEW_RUN   = $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/checks/port_skew.tcl SKEW_SDC=$(abspath $(FLOW_SDC)) \
              SKEW_LIMIT_PS=50.8 SKEW_INSERTION_PS=420
 
+# A routed database is extracted with OpenRCX, an earlier one estimated from
+# the placement
 check-skew: $(SKEW_ODB)
 	$(SKEW_RUN) SKEW_ODB=$(abspath $(SKEW_ODB))
 
 # The same check on a copy with one port register clocked late must fail
 check-skew-fault: $(RESULTS)/4_cts.odb
 	FAULT_IN=$(RESULTS)/4_cts.odb FAULT_OUT=$(BUILD)/fault_skew.odb $(OPENROAD) tests/cases/skew_late_register.tcl
-	$(call expect_failure,$(SKEW_RUN) SKEW_ODB=$(abspath $(BUILD)/fault_skew.odb),$(BUILD)/fault_skew.log,^clock check: [0-9]* failures)
+	$(call expect_failure,$(SKEW_RUN) SKEW_ODB=$(abspath $(BUILD)/fault_skew.odb),$(BUILD)/fault_skew.log,port register off by [0-9.]* ps over)
+
+# The same check on a copy of the routed database with one port register
+# clocked late must fail
+check-skew-routed-fault: $(BUILD)/final.gds
+	FAULT_IN=$(BUILD)/final.odb FAULT_OUT=$(BUILD)/fault_skew_routed.odb $(OPENROAD) tests/cases/skew_late_register.tcl
+	$(call expect_failure,$(SKEW_RUN) SKEW_ODB=$(abspath $(BUILD)/fault_skew_routed.odb),$(BUILD)/fault_skew_routed.log,port register off by [0-9.]* ps over)
 
 # The same check on a placed copy with one macro turned must fail
 check-floorplan-fault: $(BUILD)/placed.odb
@@ -209,20 +225,40 @@ check-floorplan-fault: $(BUILD)/placed.odb
 	  BLOCK_CONFIG=flow/$(DESIGN)/config.mk BLOCK_SETUP=flow/$(DESIGN)/setup.tcl \
 	  $(OPENROAD) flow/checks/floorplan.tcl,$(BUILD)/fault_rotated.log,^floorplan check: [0-9]* failed)
 
-# Placed instance count and SLVT share
-TARGETS_ODB ?= $(BUILD)/placed.odb
+# The same check on a placed copy with stacked data macros abutting must fail
+check-floorplan-gap-fault: $(BUILD)/placed.odb
+	FAULT_IN=$(BUILD)/placed.odb FAULT_OUT=$(BUILD)/fault_abutting.odb \
+	  $(OPENROAD) tests/cases/floorplan_abutting_macros.tcl
+	$(call expect_failure,FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb PLACED_ODB=$(BUILD)/fault_abutting.odb \
+	  BLOCK_CONFIG=flow/$(DESIGN)/config.mk BLOCK_SETUP=flow/$(DESIGN)/setup.tcl \
+	  $(OPENROAD) flow/checks/floorplan.tcl,$(BUILD)/fault_abutting.log,^floorplan check: [0-9]* failed)
 
-check-targets: $(TARGETS_ODB)
-	TARGETS_ODB=$(TARGETS_ODB) $(OPENROAD) flow/checks/targets.tcl
+# Placed instance count and SLVT share
+# The instance count is that of the placed design, which the plan gives
+TARGETS_ODB       ?= $(BUILD)/placed.odb
+TARGETS_COUNT_ODB ?= $(BUILD)/placed.odb
+
+check-targets: $(TARGETS_ODB) $(TARGETS_COUNT_ODB)
+	TARGETS_ODB=$(TARGETS_ODB) TARGETS_COUNT_ODB=$(TARGETS_COUNT_ODB) $(OPENROAD) flow/checks/targets.tcl
 
 # The same check on a copy with a fifth of the cells in SLVT must fail
 check-targets-fault: $(BUILD)/placed.odb
 	FAULT_IN=$(BUILD)/placed.odb FAULT_OUT=$(BUILD)/fault_slvt.odb FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD) tests/cases/slvt_swap.tcl
-	$(call expect_failure,TARGETS_ODB=$(BUILD)/fault_slvt.odb $(OPENROAD) flow/checks/targets.tcl,$(BUILD)/fault_slvt.log,^targets: [0-9]* failed)
+	$(call expect_failure,TARGETS_ODB=$(BUILD)/fault_slvt.odb TARGETS_COUNT_ODB=$(BUILD)/fault_slvt.odb \
+	  $(OPENROAD) flow/checks/targets.tcl,$(BUILD)/fault_slvt.log,^FAIL  SLVT share)
+	FAULT_IN=$(BUILD)/placed.odb FAULT_OUT=$(BUILD)/fault_count.odb $(OPENROAD) tests/cases/count_swept_sections.tcl
+	$(call expect_failure,TARGETS_ODB=$(BUILD)/fault_count.odb TARGETS_COUNT_ODB=$(BUILD)/fault_count.odb \
+	  $(OPENROAD) flow/checks/targets.tcl,$(BUILD)/fault_count.log,^FAIL  placed instances)
 
 check-placed: $(BUILD)/placed.odb
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/checks/placed.tcl PLACED_ODB=$(ROOT)/$(BUILD)/placed.odb
+
+# The same check on a placed copy with a scan output unbuffered must fail
+check-placed-fault: $(BUILD)/placed.odb
+	FAULT_IN=$(BUILD)/placed.odb FAULT_OUT=$(BUILD)/fault_unbuffered.odb \
+	  $(OPENROAD) tests/cases/placed_unbuffered_output.tcl
+	$(call expect_failure,$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/checks/placed.tcl PLACED_ODB=$(ROOT)/$(BUILD)/fault_unbuffered.odb,$(BUILD)/fault_unbuffered.log,^placed check: [0-9]* failed)
 
 signoff-early: $(BUILD)/placed.odb
 	signoff run signoff/$(DESIGN).toml -j 4 --early $(BUILD)/placed.odb
@@ -230,9 +266,9 @@ signoff-early: $(BUILD)/placed.odb
 # The full sign-off: the layout to GDS and views, the project's own scripts
 # with their fault cases, and the command. Every step runs, and the target
 # fails if any of them failed.
-SIGNOFF_SCRIPTS := check-floorplan check-floorplan-fault check-placed check-targets-fault check-skew \
-                   check-skew-fault check-scan-fault xcheck xcheck-selftest
-SIGNOFF_FINAL   := TARGETS_ODB=$(BUILD)/final.odb SCAN_ODB=$(BUILD)/final.odb
+SIGNOFF_SCRIPTS := check-floorplan check-floorplan-fault check-floorplan-gap-fault check-placed check-placed-fault \
+                   check-targets-fault check-skew-fault check-skew-routed-fault check-scan-fault xcheck xcheck-selftest
+SIGNOFF_FINAL   := TARGETS_ODB=$(BUILD)/final.odb SCAN_ODB=$(BUILD)/final.odb SKEW_ODB=$(BUILD)/final.odb
 
 signoff: views
 	@failed=""; \
@@ -241,6 +277,7 @@ signoff: views
 	done; \
 	$(MAKE) --no-print-directory check-targets $(SIGNOFF_FINAL) || failed="$$failed check-targets"; \
 	$(MAKE) --no-print-directory check-scan $(SIGNOFF_FINAL) || failed="$$failed check-scan"; \
+	$(MAKE) --no-print-directory check-skew $(SIGNOFF_FINAL) || failed="$$failed check-skew"; \
 	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
@@ -250,7 +287,7 @@ signoff: views
 # ============================================================================
 
 # The flow runs through placement only
-ci-flow: place check-floorplan check-floorplan-fault check-placed check-targets check-targets-fault check-scan signoff-early
+ci-flow: place check-floorplan check-floorplan-fault check-floorplan-gap-fault check-placed check-placed-fault check-targets check-targets-fault check-scan signoff-early
 
 # Lock, bench, coverage and mutants on the RTL, in a folder of their own
 signoff-gate:
@@ -268,3 +305,5 @@ clean:
 -include tb/bench.mk
 -include flow/model.mk
 -include flow/scan.mk
+-include flow/eco.mk
+-include flow/eco_checks.mk

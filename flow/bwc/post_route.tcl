@@ -1,0 +1,93 @@
+# ============================================================================
+# post_route.tcl
+# Slew, setup and hold repair on extracted parasitics
+# ============================================================================
+
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(FLOW_LIB_DIR)/eco.tcl
+
+read_db $::env(ROUTED_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+set stem    [file rootname $::env(REPAIRED_ODB)]
+set reports $::env(REPORTS_DIR)
+
+# ----------------------------------------------------------------------------
+# Timing as routed
+# ----------------------------------------------------------------------------
+
+# Port delays count from the mean register arrival, so the constraints are
+# read once the parasitics are there and with the tree marked as built.
+eco_extract $::env(ROUTED_ODB) ${stem}_routed.spef
+set ::clock_tree_built 1
+read_sdc $::env(POST_ROUTE_SDC)
+set_propagated_clock [all_clocks]
+
+foreach corner $::env(CORNERS) {
+  set before($corner) [eco_figures $corner $reports/post_route_${corner}_before.rpt]
+  utl::report [format "Before repair, %s: WNS %.1f, TNS %.1f, hold %.1f, slew %d, cap %d" $corner \
+    {*}[dict values $before($corner)]]
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# The input comes before the flow's fill step, so this removes nothing unless
+# the input was filled.
+remove_fillers
+set held     [eco_hold_clocks]
+set snapshot [eco_snapshot]
+set wires    [eco_begin_edits]
+
+set design_args {}
+append_env_var design_args SLEW_MARGIN -slew_margin 1
+append_env_var design_args CAP_MARGIN -cap_margin 1
+repair_design {*}$design_args -verbose
+
+# Pin swaps are left out, since they lost slack in trial runs on routed wires
+repair_timing -setup -sequence unbuffer,sizeup,sizedown,buffer,clone,split -verbose
+
+set hold_args {}
+append_env_var hold_args HOLD_SLACK_MARGIN -hold_margin 1
+repair_timing -hold {*}$hold_args -verbose
+
+set changes [eco_report_changes $snapshot]
+
+# ----------------------------------------------------------------------------
+# Placement and routing of the changed cells
+# ----------------------------------------------------------------------------
+
+set padding 0
+if {[env_var_exists_and_non_empty CELL_PAD_IN_SITES_DETAIL_PLACEMENT]} {
+  set padding $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+}
+set_placement_padding -global -left $padding -right $padding
+
+set place_args {}
+if {[env_var_exists_and_non_empty DETAIL_PLACEMENT_ARGS]} {
+  set place_args $::env(DETAIL_PLACEMENT_ARGS)
+}
+eco_place $snapshot {*}$place_args
+
+set violations [eco_route $snapshot $wires $reports/post_route_drc.rpt]
+eco_release_clocks $held
+
+if {![design_is_routed]} {
+  error "post_route: unrouted nets after detailed route"
+}
+
+# ----------------------------------------------------------------------------
+# Timing as repaired
+# ----------------------------------------------------------------------------
+
+eco_write $::env(REPAIRED_ODB)
+eco_extract $::env(REPAIRED_ODB) ${stem}.spef
+foreach corner $::env(CORNERS) {
+  set after($corner) [eco_figures $corner $reports/post_route_${corner}_after.rpt]
+}
+
+eco_report_figures [array get before] [array get after] $violations $changes

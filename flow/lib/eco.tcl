@@ -1,0 +1,534 @@
+# ============================================================================
+# eco.tcl
+# Edits, placement and routing on a routed database
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# Extracted in a session of its own, then read into every corner. Extraction
+# rewrites the wires of the session's database, and the detailed router then
+# breaks on every net that keeps its wire. Read without -corner, the SPEF
+# reaches one corner only and the other is timed from estimates.
+proc eco_extract {odb spef} {
+  set openroad openroad
+  if {[env_var_exists_and_non_empty OPENROAD_EXE]} {
+    set openroad $::env(OPENROAD_EXE)
+  }
+  set threads 4
+  if {[env_var_exists_and_non_empty NUM_CORES]} {
+    set threads $::env(NUM_CORES)
+  }
+  set commands [join [list \
+    "read_db $odb" \
+    "define_process_corner -ext_model_index 0 X" \
+    "extract_parasitics -ext_model_file $::env(RCX_RULES)" \
+    "write_spef $spef" \
+    "exit"] "\n"]
+  file delete $spef
+  exec $openroad -no_init -no_splash -threads $threads << $commands \
+    > [file rootname $spef]_extract.log 2>@1
+  if {![file exists $spef]} {
+    error "eco: no parasitics extracted from $odb"
+  }
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  eco_check_annotation
+}
+
+# Every corner must see the extracted wire capacitance. Without a SPEF a net
+# reads no wire capacitance at all, since nothing was estimated.
+proc eco_check_annotation {} {
+  set sample {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] > 1} {
+      lappend sample [$net getName]
+      if {[llength $sample] == 20} {
+        break
+      }
+    }
+  }
+  if {[llength $sample] == 0} {
+    error "eco: no routed signal net to check the parasitics on"
+  }
+  foreach corner $::env(CORNERS) {
+    set total 0.0
+    foreach name $sample {
+      utl::redirectStringBegin
+      report_net -scene $corner $name
+      set report [utl::redirectStringEnd]
+      if {![regexp {Wire capacitance: ([0-9.]+)} $report -> wire]} {
+        error "eco: no wire capacitance for $name in $corner"
+      }
+      set total [expr {$total + $wire}]
+    }
+    if {$total <= 0.0} {
+      error "eco: corner $corner has no extracted parasitics"
+    }
+  }
+
+  utl::redirectStringBegin
+  report_parasitic_annotation
+  set report [utl::redirectStringEnd]
+  if {![regexp {Found (\d+) unannotated drivers} $report -> missing]} {
+    error "eco: no parasitic annotation summary"
+  }
+  utl::report "Parasitics read into corners $::env(CORNERS), unannotated drivers: $missing"
+}
+
+# ----------------------------------------------------------------------------
+# Timing figures
+# ----------------------------------------------------------------------------
+
+# Worst and total negative setup slack, hold slack, and the pins over their
+# slew limit, for one corner
+proc eco_figures {corner report} {
+  set scene [sta::find_scene $corner]
+  set figures [dict create \
+    wns  [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+    tns  [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+    hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+
+  report_check_types -scenes $corner -max_slew -max_capacitance -violators > $report
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set slew 0
+  set cap  0
+  set kind ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^max (slew|capacitance)} $line -> kind]} {
+      continue
+    }
+    if {[string match *VIOLATED* $line]} {
+      if {$kind eq "slew"} {
+        incr slew
+      } elseif {$kind eq "capacitance"} {
+        incr cap
+      } else {
+        error "eco: violation outside a section in $report"
+      }
+    }
+  }
+  dict set figures slew $slew
+  dict set figures cap  $cap
+  return $figures
+}
+
+# Before and after table, one line a figure, corner and round
+proc eco_report_figures {before after violations changes} {
+  utl::report [format "%-6s %-9s %10s %10s" corner figure before after]
+  foreach corner $::env(CORNERS) {
+    foreach figure {wns tns hold slew cap} {
+      utl::report [format "%-6s %-9s %10.1f %10.1f" $corner $figure \
+        [dict get [dict get $before $corner] $figure] [dict get [dict get $after $corner] $figure]]
+    }
+  }
+  utl::report [format "%-6s %-9s %10s %10d" all route_drc - $violations]
+  utl::report [format "%-6s %-9s %10s %10d" all changed - \
+    [expr {[llength [dict get $changes added]] + [llength [dict get $changes resized]]}]]
+}
+
+# ----------------------------------------------------------------------------
+# Clock network
+# ----------------------------------------------------------------------------
+
+# The clock tree is kept as built, so its nets and the cells that drive them
+# are marked don't-touch during repair. Returns what was marked, for
+# eco_release_clocks.
+proc eco_hold_clocks {} {
+  set nets  {}
+  set insts {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} {
+      continue
+    }
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && ![$inst isDoNotTouch]} {
+        lappend insts $inst
+      }
+    }
+  }
+  set insts [lsort -unique $insts]
+  foreach net $nets {
+    $net setDoNotTouch 1
+  }
+  foreach inst $insts {
+    $inst setDoNotTouch 1
+  }
+  utl::report "Clock nets held: [llength $nets], clock cells held: [llength $insts]"
+  return [list $nets $insts]
+}
+
+proc eco_release_clocks {held} {
+  lassign $held nets insts
+  foreach net $nets {
+    $net setDoNotTouch 0
+  }
+  foreach inst $insts {
+    $inst setDoNotTouch 0
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# The resizer builds the tree of a net that has a wire from its routes, and
+# on a database read in routed that stops it (RSZ-0074) or crashes it in
+# BufferMove. Signal wires are therefore detached before any edit, and the
+# resizer works from Steiner trees: the nets that it changes are estimated
+# from the placement, and every other net keeps its extracted parasitics.
+# The incremental global route then starts, after the detach, so that only
+# the edits mark nets for new guides. Returns the detached wires by net
+# name, for eco_route.
+proc eco_begin_edits {} {
+  set wires [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {[$net getSigType] eq "SIGNAL" && $wire ne "NULL"} {
+      $wire detach
+      dict set wires [$net getName] $wire
+    }
+  }
+  global_route -start_incremental
+  est::set_parasitics_src placement
+  utl::report "Signal wires detached ahead of the edits: [dict size $wires]"
+  return $wires
+}
+
+# Cells on the failing setup paths of one corner take the faster threshold
+# voltage of the same cell, worst path first, while that flavor stays within
+# its share of all standard cells. Returns the number of cells swapped.
+proc eco_swap_vt {corner from to share} {
+  set block [ord::get_db_block]
+  set cells 0
+  set fast  0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE"} {
+      incr cells
+      if {[string match *_ASAP7_75t_$to [$master getName]]} {
+        incr fast
+      }
+    }
+  }
+  set limit [expr {int(floor($share * $cells / 100.0))}]
+
+  set swapped 0
+  foreach path [find_timing_paths -path_delay max -scenes $corner -slack_max 0 \
+                  -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
+    foreach point [get_property $path points] {
+      set iterm [sta::sta_to_db_pin [get_property $point pin]]
+      if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [[$inst getMaster] getName]
+      if {[$inst isDoNotTouch] || ![regsub "_ASAP7_75t_$from\$" $name "_ASAP7_75t_$to" target]} {
+        continue
+      }
+      set lib_cell [lindex [get_lib_cells -quiet */$target] 0]
+      if {$lib_cell eq "" || [[ord::get_db] findMaster $target] eq "NULL"} {
+        continue
+      }
+      if {$fast >= $limit} {
+        utl::report "Threshold voltage swaps: $swapped, $to cells at the limit of $limit"
+        return $swapped
+      }
+      replace_cell [get_cells [$inst getName]] $lib_cell
+      incr fast
+      incr swapped
+    }
+  }
+  utl::report "Threshold voltage swaps: $swapped, $to cells $fast of $cells"
+  return $swapped
+}
+
+# ----------------------------------------------------------------------------
+# Snapshot and comparison
+# ----------------------------------------------------------------------------
+
+# Master, location and orientation of every instance, and for every signal
+# net the same of each cell that it joins. A net whose entry differs later
+# has lost its routing. The flavors of a cell differ only in their implant
+# layers, so a net's entry leaves out the threshold voltage, and a swap of
+# flavor keeps the wires.
+proc eco_snapshot {} {
+  set insts [dict create]
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    set place  [list {*}[$inst getLocation] [$inst getOrient]]
+    dict set insts [$inst getName] [list $master {*}$place]
+    dict set cells [$inst getName] [list [regsub {_ASAP7_75t_[A-Z]+$} $master ""] {*}$place]
+  }
+  set nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set name [[$iterm getInst] getName]
+      lappend pins [list $name [[$iterm getMTerm] getName] [dict get $cells $name]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [dict create insts $insts nets $nets]
+}
+
+# Instances added, removed, resized or moved since the snapshot
+proc eco_changed_insts {before} {
+  set after   [dict get [eco_snapshot] insts]
+  set old     [dict get $before insts]
+  set added   {}
+  set resized {}
+  set moved   {}
+  set removed {}
+  dict for {name entry} $after {
+    if {![dict exists $old $name]} {
+      lappend added $name
+      continue
+    }
+    set was [dict get $old $name]
+    if {[lindex $was 0] ne [lindex $entry 0]} {
+      lappend resized $name
+    } elseif {$was ne $entry} {
+      lappend moved $name
+    }
+  }
+  dict for {name entry} $old {
+    if {![dict exists $after $name]} {
+      lappend removed $name
+    }
+  }
+  return [dict create added $added resized $resized moved $moved removed $removed]
+}
+
+# Signal nets that are new or whose pins changed or moved since the snapshot
+proc eco_changed_nets {before} {
+  set old [dict get $before nets]
+  set changed {}
+  dict for {name pins} [dict get [eco_snapshot] nets] {
+    if {![dict exists $old $name] || [dict get $old $name] ne $pins} {
+      lappend changed $name
+    }
+  }
+  return $changed
+}
+
+proc eco_report_changes {before} {
+  set changes [eco_changed_insts $before]
+  utl::report [format "Instances added %d, resized %d, moved %d, removed %d" \
+    [llength [dict get $changes added]] [llength [dict get $changes resized]] \
+    [llength [dict get $changes moved]] [llength [dict get $changes removed]]]
+  return $changes
+}
+
+# Instances touched by this round and the earlier ones, against a share of
+# the frozen design's instance count. The earlier rounds' list, if any, is
+# read from previous, whose first line holds that count, and the updated list
+# is written to file.
+proc eco_touch_budget {before changes previous file share} {
+  set base    [dict size [dict get $before insts]]
+  set touched [dict create]
+  if {$previous ne ""} {
+    set stream [open $previous]
+    set base   [lindex [gets $stream] 1]
+    while {[gets $stream line] >= 0} {
+      dict set touched $line 1
+    }
+    close $stream
+  }
+  foreach kind {added resized moved removed} {
+    foreach name [dict get $changes $kind] {
+      dict set touched $name 1
+    }
+  }
+
+  set stream [open $file w]
+  puts $stream "instances $base"
+  foreach name [lsort [dict keys $touched]] {
+    puts $stream $name
+  }
+  close $stream
+
+  set percent [expr {100.0 * [dict size $touched] / $base}]
+  utl::report [format "Instances touched in all rounds: %d of %d, %.2f%%" [dict size $touched] $base $percent]
+  if {$percent > $share} {
+    error [format "eco: %.2f%% of the instances touched, above %.1f%%" $percent $share]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Every cell that is where and what it was in the snapshot is locked, so that
+# the placer moves only new and resized cells. Their earlier status returns
+# afterwards.
+proc eco_place {before args} {
+  set old    [dict get $before insts]
+  set status {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $old $name]} {
+      continue
+    }
+    set entry [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {$entry eq [dict get $old $name]} {
+      lappend status $inst [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+
+  set failed [catch {detailed_placement {*}$args} message]
+  foreach {inst placement} $status {
+    $inst setPlacementStatus $placement
+  }
+  if {$failed} {
+    error $message
+  }
+  check_placement -verbose
+}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Detailed routing with the flow's own arguments
+proc eco_route_args {} {
+  set arguments {}
+  append_env_var arguments dbProcessNode -db_process_node 1
+  append_env_var arguments OR_SEED -or_seed 1
+  append_env_var arguments OR_K -or_k 1
+  append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
+    set arguments $::env(DETAILED_ROUTE_ARGS)
+  }
+  return [concat $arguments -verbose 1]
+}
+
+# Net of a pin named as the router names it: instance/terminal, or PIN/port
+proc eco_pin_net {pin} {
+  set block [ord::get_db_block]
+  if {![regexp {^(.*)/([^/]+)$} $pin -> inst term]} {
+    return NULL
+  }
+  if {$inst eq "PIN"} {
+    set bterm [$block findBTerm $term]
+    return [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+  }
+  set inst [$block findInst $inst]
+  if {$inst eq "NULL" || [set iterm [$inst findITerm $term]] eq "NULL"} {
+    return NULL
+  }
+  return [$iterm getNet]
+}
+
+proc eco_destroy_wires {names} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+
+# Changed nets get new guides from the incremental global route and lose
+# their wires. Every other net gets its wire back and keeps its guides.
+proc eco_route {before wires drc_report} {
+  global_route -end_incremental
+
+  set block   [ord::get_db_block]
+  set changed [dict create]
+  foreach name [eco_changed_nets $before] {
+    dict set changed $name 1
+  }
+  dict for {name wire} $wires {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![dict exists $changed $name]} {
+      $wire attach $net
+    } else {
+      odb::dbWire_destroy $wire
+    }
+  }
+  set count [eco_destroy_wires [dict keys $changed]]
+  utl::report "Nets changed: [dict size $changed], wires detached: [dict size $wires], other wires removed: $count"
+
+  file delete $drc_report
+  set arguments  [concat -output_drc $drc_report [eco_route_args]]
+  set violations [eco_detailed_route $arguments]
+
+  # Rerouted nets can break the antenna rules again
+  set antennas [check_antennas]
+  for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
+    repair_antennas
+    set violations [eco_detailed_route $arguments]
+    set antennas   [check_antennas]
+  }
+  utl::report "Detailed route violations: $violations, antenna violations: $antennas"
+  return $violations
+}
+
+# The router can stop on a pin without access point (DRT-1231), on a net
+# that was not changed. That net's wire is removed too and the run repeated.
+# Returns the violations left.
+proc eco_detailed_route {arguments} {
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$arguments} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set blocked {}
+    foreach {match pin} [regexp -all -inline -line {Pin (\S+) does not have access point} $log] {
+      set net [eco_pin_net $pin]
+      if {$net ne "NULL"} {
+        lappend blocked [$net getName]
+      }
+    }
+    set blocked [lsort -unique $blocked]
+    if {$attempt > 2 || ![string match *DRT-1231* "$message $log"] || [llength $blocked] == 0} {
+      error $message
+    }
+    utl::warn FLW 902 "Detailed route stopped on pins without access: rerouting [llength $blocked] nets"
+    eco_destroy_wires $blocked
+  }
+  set counts [regexp -all -inline {Number of violations = (\d+)} $log]
+  if {[llength $counts] == 0} {
+    error "eco: no violation count from detailed route"
+  }
+  return [lindex $counts end]
+}
+
+# ----------------------------------------------------------------------------
+# Fill and output
+# ----------------------------------------------------------------------------
+
+proc eco_fill {} {
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+}
+
+proc eco_write {odb} {
+  global_connect
+  write_db $odb
+}
