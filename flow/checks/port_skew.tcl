@@ -9,58 +9,55 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(SKEW_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(SKEW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+
+# Parasitics
+# A routed database is extracted, as at sign-off. Before routing, the wires
+# are estimated from the placement.
+set routed   0
+set unrouted {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getITermCount] + [$net getBTermCount] < 2} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    incr routed
+  } else {
+    lappend unrouted [$net getName]
+  }
+}
+
+if {$routed > 0} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  close [file tempfile spef port_skew.spef]
+  try {
+    write_spef $spef
+    # ASAP7 has one rule set, so the slow and fast corners read the same SPEF
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $spef
+    }
+  } finally {
+    file delete $spef
+  }
+  puts "parasitics: extracted, $routed nets routed, [llength $unrouted] loaded nets without wires"
+  if {[llength $unrouted] > 0} {
+    puts "nets without wires: [lrange $unrouted 0 4]"
+  }
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  puts "parasitics: estimated from the placement, no net routed"
+}
 
 # The tree is frozen for the ECO, so the base keeps port registers within 5%
 # of the ECO period of the mean arrival
 set limit_ps     [expr {$::env(SKEW_LIMIT_PS)}]
 set insertion_ps [expr {$::env(SKEW_INSERTION_PS)}]
 
-# Registers at the ports, scan and clock ports aside, found through the
-# combinational cells between them and the port
-proc port_registers {bterm} {
-  set found {}
-  set seen  [dict create]
-  set input [expr {[$bterm getIoType] eq "INPUT"}]
-  set queue [list [$bterm getNet]]
-  while {[llength $queue] > 0} {
-    set queue [lassign $queue net]
-    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {$input != [$iterm isInputSignal]} {
-        continue
-      }
-      set inst   [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match SDFH* $master]} {
-        lappend found [$inst getName]
-      } elseif {![[$inst getMaster] isBlock] && ![string match ICG* $master]} {
-        foreach next [$inst getITerms] {
-          if {($input && [$next isOutputSignal]) || (!$input && [$next isInputSignal])} {
-            lappend queue [$next getNet]
-          }
-        }
-      }
-    }
-  }
-  return $found
-}
-
-set registers [dict create]
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set name [$bterm getName]
-  if {[string match scan_* $name] || $name in {clk lite_clk} || [$bterm getSigType] in {POWER GROUND}} {
-    continue
-  }
-  foreach inst [port_registers $bterm] {
-    dict set registers $inst 1
-  }
-}
+# Registers at the ports, scan and clock ports aside
+source [file join [file dirname [info script]] .. lib ports.tcl]
+set registers [port_register_names]
 utl::report "Port registers: [dict size $registers]"
 
 set failures 0
@@ -93,6 +90,7 @@ foreach clock {clk lite_clk} {
       puts [format "%-9s %-5s no port register found" $clock $corner]
       incr failures
     } elseif {$worst > $limit_ps} {
+      puts [format "%-9s %-5s port register off by %.1f ps over %.1f ps" $clock $corner $worst $limit_ps]
       incr failures
     }
     if {$mean * 1e12 > $insertion_ps} {

@@ -3,46 +3,76 @@
 # Instance count and threshold voltage share against targets
 # ============================================================================
 
-read_db $::env(TARGETS_ODB)
+source [file join [file dirname [info script]] verdict.tcl]
 
 # Targets
-# The planned count is 51,000 placed instances; the specification's ceiling
-# on cells is twice that. SLVT may be 28% of the cells, and the base
-# revision keeps to 15% so that the timing ECO has room.
-set planned_count 51000
-set count_ceiling 102000
+# The plan is 97,500 placed instances at L = 16, held within 10% either
+# way. SLVT may be 28% of the cells, and the base revision keeps to 15% so
+# that the timing ECO has room.
+set planned_count 97500
+set count_margin  0.10
 set slvt_limit    [expr {[info exists ::env(TARGETS_SLVT_PCT)] ? $::env(TARGETS_SLVT_PCT) : 15.0}]
 
-# Count
+proc load_block {path} {
+  if {![file isfile $path]} {
+    error "targets: no database $path"
+  }
+  set db [odb::dbDatabase_create]
+  odb::read_db $db $path
+  return [[$db getChip] getBlock]
+}
+
+proc physical_only {master} {
+  set name [$master getName]
+  return [expr {[string match FILLER* $name] || [string match DECAP* $name]}]
+}
+
+# Placed count
+# Taps and macros count, fillers and decaps do not. The count may come from
+# another database than the threshold voltages, because the clock tree and
+# the repair buffers of a later stage are not part of the plan.
+set count_odb   [expr {[info exists ::env(TARGETS_COUNT_ODB)] ? $::env(TARGETS_COUNT_ODB) : $::env(TARGETS_ODB)}]
+set count_block [load_block $count_odb]
 set instances 0
-set cells     0
-set slvt      0
-set unknown   {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [[$inst getMaster] getName]
-  if {[string match FILLER* $name] || [string match DECAP* $name]} {
+set unplaced  0
+foreach inst [$count_block getInsts] {
+  if {[physical_only [$inst getMaster]]} {
     continue
   }
-  incr instances
-  if {[[$inst getMaster] isBlock]} {
+  if {[$inst isPlaced]} {
+    incr instances
+  } else {
+    incr unplaced
+  }
+}
+
+# Threshold voltages
+set block   [expr {$count_odb eq $::env(TARGETS_ODB) ? $count_block : [load_block $::env(TARGETS_ODB)]}]
+set cells   0
+set slvt    0
+set unknown {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[physical_only $master] || [$master isBlock]} {
     continue
   }
   incr cells
-  if {![regexp {_ASAP7_75t_(L|R|SL|SRAM)$} $name -> flavor]} {
-    lappend unknown $name
+  if {![regexp {_ASAP7_75t_(L|R|SL|SRAM)$} [$master getName] -> flavor]} {
+    lappend unknown [$master getName]
   } elseif {$flavor eq "SL"} {
     incr slvt
   }
 }
 
-source [file join [file dirname [info script]] verdict.tcl]
-
 # Checks
+puts "count from [file tail $count_odb], threshold voltages from [file tail $::env(TARGETS_ODB)]"
+check [expr {$unplaced == 0}] "every counted instance is placed ($unplaced unplaced)"
+set ratio [expr {double($instances) / $planned_count}]
+check [expr {abs($ratio - 1.0) <= $count_margin}] \
+  [format "placed instances %d against the plan's %d (%+.1f%%), limit %.0f%% either way" \
+     $instances $planned_count [expr {100.0 * ($ratio - 1.0)}] [expr {100.0 * $count_margin}]]
 check [expr {$cells > 0 && [llength $unknown] == 0}] \
   "every cell has a known threshold voltage ([llength [lsort -unique $unknown]] masters unknown)"
-check [expr {$instances <= $count_ceiling}] \
-  [format "placed instances %d against the plan's %d (%.2f times), ceiling %d" \
-     $instances $planned_count [expr {double($instances) / $planned_count}] $count_ceiling]
 set share [expr {$cells > 0 ? 100.0 * $slvt / $cells : 100.0}]
 check [expr {$share <= $slvt_limit}] [format "SLVT share %.1f%% of %d cells, limit %.1f%%" $share $cells $slvt_limit]
 
