@@ -67,7 +67,7 @@ $(STAMPS)/final: flow/$(DESIGN)/final.tcl FORCE
 	$(stamp)
 
 .PHONY: FORCE all synth floorplan place cts grt route final gds views picture count \
-        check-floorplan check-floorplan-fault check-floorplan-gap-fault check-placed check-placed-fault check-targets check-targets-fault check-skew check-skew-fault check-skew-routed-fault signoff signoff-early \
+        check-floorplan check-floorplan-fault check-floorplan-gap-fault check-placed check-placed-fault check-targets check-targets-fault check-skew check-skew-fault check-skew-routed-fault rc-correlation signoff signoff-early \
         signoff-gate ci-front ci-flow ci clean
 
 all: final
@@ -143,6 +143,8 @@ $(BUILD)/final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final | $(BUILD)/synth.v
 	$(ORFS) do-finish do-gds
 	cp $(RESULTS)/6_final.odb $(BUILD)/final.odb
 	cp $(RESULTS)/6_final.gds $@
+
+$(BUILD)/final.odb: $(BUILD)/final.gds
 
 # ============================================================================
 # Hand-off views
@@ -281,6 +283,17 @@ signoff: views
 	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
+
+# Wire estimate of the global route against extraction, on the worst
+# endpoints, from whatever databases are there
+RC_GRT_ODB    ?= $(RESULTS)/5_1_grt.odb
+RC_ROUTED_ODB ?= $(BUILD)/routed.odb
+RC_DIR        ?= $(BUILD)/rc_correlation
+
+rc-correlation:
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/checks/rc_correlation.tcl RUN_LOG_NAME_STEM=rc_correlation \
+	  RC_GRT_ODB=$(abspath $(RC_GRT_ODB)) RC_ROUTED_ODB=$(abspath $(RC_ROUTED_ODB)) \
+	  RC_SDC=$(abspath $(FLOW_SDC)) RC_DIR=$(abspath $(RC_DIR))
 
 # ============================================================================
 # Continuous integration

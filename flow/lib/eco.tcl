@@ -135,6 +135,19 @@ proc eco_report_figures {before after violations changes} {
 # Clock network
 # ----------------------------------------------------------------------------
 
+# A clock gate has data inputs, which repair may need to buffer, so it is
+# not held. It cannot be resized, since every clock gate master is kept from
+# the resizer.
+proc eco_gates_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] ne "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # The clock tree is kept as built, so its nets and the cells that drive them
 # are marked don't-touch during repair. Returns what was marked, for
 # eco_release_clocks.
@@ -148,7 +161,7 @@ proc eco_hold_clocks {} {
     lappend nets $net
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] && ![$inst isDoNotTouch]} {
+      if {[$iterm isOutputSignal] && ![$inst isDoNotTouch] && ![eco_gates_clock $inst]} {
         lappend insts $inst
       }
     }
@@ -183,9 +196,7 @@ proc eco_release_clocks {held} {
 # BufferMove. Signal wires are therefore detached before any edit, and the
 # resizer works from Steiner trees: the nets that it changes are estimated
 # from the placement, and every other net keeps its extracted parasitics.
-# The incremental global route then starts, after the detach, so that only
-# the edits mark nets for new guides. Returns the detached wires by net
-# name, for eco_route.
+# Returns the detached wires by net name, for eco_route.
 proc eco_begin_edits {} {
   set wires [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -195,7 +206,6 @@ proc eco_begin_edits {} {
       dict set wires [$net getName] $wire
     }
   }
-  global_route -start_incremental
   est::set_parasitics_src placement
   utl::report "Signal wires detached ahead of the edits: [dict size $wires]"
   return $wires
@@ -451,10 +461,15 @@ proc eco_destroy_wires {names} {
   return $count
 }
 
-# Changed nets get new guides from the incremental global route and lose
-# their wires. Every other net gets its wire back and keeps its guides.
+# Every net gets new guides from a whole global route, changed nets lose
+# their wires and every other net gets its wire back. Incremental global
+# routing during the repair stopped on the block with GRT-0703 (a pin with
+# no segment of its route).
 proc eco_route {before wires drc_report} {
-  global_route -end_incremental
+  if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
+    source $::env(FASTROUTE_TCL)
+  }
+  global_route
 
   set block   [ord::get_db_block]
   set changed [dict create]

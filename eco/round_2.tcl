@@ -1,0 +1,54 @@
+# ============================================================================
+# round_2.tcl
+# Timing ECO round 2: Vt swaps, then buffering
+# ============================================================================
+
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(FLOW_LIB_DIR)/eco_round.tcl
+
+set before [eco_round_open round_2]
+
+# ----------------------------------------------------------------------------
+# Vt swaps and buffering
+# ----------------------------------------------------------------------------
+
+lassign [eco_round_edits] held snapshot wires
+
+# Swaps to SLVT first, which keep the footprint, then sizing and buffers on
+# what is left. The resizer is kept off SLVT, which only the swaps may add
+# within the specification's 28%.
+set vt_from [expr {[env_var_exists_and_non_empty ECO_VT_FROM] ? $::env(ECO_VT_FROM) : "L"}]
+set vt_to   [expr {[env_var_exists_and_non_empty ECO_VT_TO] ? $::env(ECO_VT_TO) : "SL"}]
+eco_swap_vt slow $vt_from $vt_to 28.0
+set_dont_use [get_lib_cells */*_ASAP7_75t_$vt_to]
+repair_timing -setup -sequence sizeup,buffer -skip_pin_swap -skip_gate_cloning -verbose
+
+set hold_args {}
+append_env_var hold_args HOLD_SLACK_MARGIN -hold_margin 1
+repair_timing -hold {*}$hold_args -verbose
+
+set changes [eco_report_changes $snapshot]
+eco_round_budget $snapshot $changes
+
+# SLVT share of the cells
+set cells 0
+set slvt  0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
+    continue
+  }
+  incr cells
+  if {[string match *_ASAP7_75t_$vt_to [$master getName]]} {
+    incr slvt
+  }
+}
+set share [expr {100.0 * $slvt / $cells}]
+utl::report [format "SLVT cells %d of %d, %.1f%%" $slvt $cells $share]
+if {$share > 28.0} {
+  error [format "eco: SLVT share %.1f%% above 28%%" $share]
+}
+
+eco_round_close round_2 $before $snapshot $wires $held $changes

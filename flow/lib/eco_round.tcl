@@ -1,0 +1,74 @@
+# ============================================================================
+# eco_round.tcl
+# Opening and closing steps of a timing ECO round
+# ============================================================================
+
+source [file join [file dirname [info script]] eco.tcl]
+
+# Reads the round's input database with every flavor's abstracts, extracts
+# it, reads the ECO constraints and returns the figures of each corner
+proc eco_round_open {round} {
+  read_db $::env(ECO_IN)
+
+  # The base was built in LVT alone, so the SLVT abstracts join here
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    if {[[ord::get_db] findLib [file rootname [file tail $lef]]] eq "NULL"} {
+      read_lef -library $lef
+    }
+  }
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_dont_use $::env(DONT_USE_CELLS)
+
+  set stem [file rootname $::env(ECO_OUT)]
+  eco_extract $::env(ECO_IN) ${stem}_in.spef
+  set ::clock_tree_built 1
+  foreach sdc $::env(ECO_SDC) {
+    read_sdc $sdc
+  }
+  set_propagated_clock [all_clocks]
+
+  set before [dict create]
+  foreach corner $::env(CORNERS) {
+    dict set before $corner [eco_figures $corner $::env(REPORTS_DIR)/eco_${round}_${corner}_before.rpt]
+  }
+  return $before
+}
+
+# Fill out, clock network held, and the design as it stands recorded, ahead
+# of the edits. Returns the held clock cells, the snapshot and the wires.
+proc eco_round_edits {} {
+  remove_fillers
+  set held     [eco_hold_clocks]
+  set snapshot [eco_snapshot]
+  set wires    [eco_begin_edits]
+  return [list $held $snapshot $wires]
+}
+
+# Places and routes the changed cells, fills, writes the round's database
+# and reports each corner's figures before and after
+proc eco_round_close {round before snapshot wires held changes} {
+  set_placement_padding -global -left 0 -right 0
+  set place_args {}
+  if {[env_var_exists_and_non_empty DETAIL_PLACEMENT_ARGS]} {
+    set place_args $::env(DETAIL_PLACEMENT_ARGS)
+  }
+  eco_place $snapshot {*}$place_args
+
+  set violations [eco_route $snapshot $wires $::env(REPORTS_DIR)/eco_${round}_drc.rpt]
+  eco_release_clocks $held
+  eco_fill
+
+  eco_write $::env(ECO_OUT)
+  eco_extract $::env(ECO_OUT) [file rootname $::env(ECO_OUT)].spef
+  set after [dict create]
+  foreach corner $::env(CORNERS) {
+    dict set after $corner [eco_figures $corner $::env(REPORTS_DIR)/eco_${round}_${corner}_after.rpt]
+  }
+  eco_report_figures $before $after $violations $changes
+}
+
+# Touched instances of this round and the rounds before, against the budget
+proc eco_round_budget {snapshot changes} {
+  set previous [expr {[env_var_exists_and_non_empty ECO_TOUCHED] ? $::env(ECO_TOUCHED) : ""}]
+  eco_touch_budget $snapshot $changes $previous [file rootname $::env(ECO_OUT)]_touched.txt 4.0
+}
