@@ -73,7 +73,10 @@ if {[env_var_exists_and_non_empty DETAIL_PLACEMENT_ARGS]} {
 }
 eco_place $snapshot {*}$place_args
 
-set violations [eco_route $snapshot $wires $reports/post_route_drc.rpt]
+# About 1,400 nets change here, and routing them around the kept wires
+# stopped three times on scan enable pins without an access point
+# (DRT-1231), so every net is routed again from its new guides.
+set violations [eco_route $snapshot $wires $reports/post_route_drc.rpt all]
 eco_release_clocks $held
 
 if {![design_is_routed]} {

@@ -431,23 +431,6 @@ proc eco_route_args {} {
   return [concat $arguments -verbose 1]
 }
 
-# Net of a pin named as the router names it: instance/terminal, or PIN/port
-proc eco_pin_net {pin} {
-  set block [ord::get_db_block]
-  if {![regexp {^(.*)/([^/]+)$} $pin -> inst term]} {
-    return NULL
-  }
-  if {$inst eq "PIN"} {
-    set bterm [$block findBTerm $term]
-    return [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
-  }
-  set inst [$block findInst $inst]
-  if {$inst eq "NULL" || [set iterm [$inst findITerm $term]] eq "NULL"} {
-    return NULL
-  }
-  return [$iterm getNet]
-}
-
 proc eco_destroy_wires {names} {
   set block [ord::get_db_block]
   set count 0
@@ -462,10 +445,10 @@ proc eco_destroy_wires {names} {
 }
 
 # Every net gets new guides from a whole global route, changed nets lose
-# their wires and every other net gets its wire back. Incremental global
-# routing during the repair stopped on the block with GRT-0703 (a pin with
-# no segment of its route).
-proc eco_route {before wires drc_report} {
+# their wires and every other net gets its wire back, or with reroute "all"
+# every net is routed again. Incremental global routing during the repair
+# stopped on the block with GRT-0703 (a pin with no segment of its route).
+proc eco_route {before wires drc_report {reroute changed}} {
   if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
     source $::env(FASTROUTE_TCL)
   }
@@ -478,7 +461,7 @@ proc eco_route {before wires drc_report} {
   }
   dict for {name wire} $wires {
     set net [$block findNet $name]
-    if {$net ne "NULL" && ![dict exists $changed $name]} {
+    if {$reroute ne "all" && $net ne "NULL" && ![dict exists $changed $name]} {
       $wire attach $net
     } else {
       odb::dbWire_destroy $wire
@@ -503,8 +486,8 @@ proc eco_route {before wires drc_report} {
 }
 
 # The router can stop on a pin without access point (DRT-1231), on a net
-# that was not changed. That net's wire is removed too and the run repeated.
-# Returns the violations left.
+# that was not changed. Every signal wire is then removed and the run
+# repeated. Returns the violations left.
 proc eco_detailed_route {arguments} {
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
@@ -513,19 +496,22 @@ proc eco_detailed_route {arguments} {
     if {!$failed} {
       break
     }
-    set blocked {}
-    foreach {match pin} [regexp -all -inline -line {Pin (\S+) does not have access point} $log] {
-      set net [eco_pin_net $pin]
-      if {$net ne "NULL"} {
-        lappend blocked [$net getName]
-      }
-    }
-    set blocked [lsort -unique $blocked]
-    if {$attempt > 2 || ![string match *DRT-1231* "$message $log"] || [llength $blocked] == 0} {
+    if {$attempt > 1 || ![string match *DRT-1231* "$message $log"]} {
       error $message
     }
-    utl::warn FLW 902 "Detailed route stopped on pins without access: rerouting [llength $blocked] nets"
-    eco_destroy_wires $blocked
+
+    # A pin without an access point stopped the router. On this block it
+    # came back on other scan enable pins each time the blocked nets alone
+    # were rerouted, so every signal wire goes and all nets are routed again
+    # from their guides.
+    set names {}
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        lappend names [$net getName]
+      }
+    }
+    utl::warn FLW 902 "Detailed route stopped on a pin without access: rerouting all [llength $names] signal nets"
+    eco_destroy_wires $names
   }
   set counts [regexp -all -inline {Number of violations = (\d+)} $log]
   if {[llength $counts] == 0} {

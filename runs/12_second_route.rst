@@ -1,0 +1,171 @@
+==================================================================
+Run 12: Macro gap, grid over the macro stack and post-route repair
+==================================================================
+
+1. Run
+======
+
+The frozen RTL (commit 9723440) went from synthesis through detailed routing
+with the flow of commits 8f08d52 to d6a7d7d, on 8 threads (``make final``),
+and the repair stage after routing was then changed as section 5 describes. Against run 11, the flow changed as follows:
+
+- the two data macros of each column stand 2.16 um apart instead of
+  abutting;
+- M7 and M8 straps stand at 10.8 um instead of 21.6 um, and the tag and
+  window macros have M5 straps of their own every 1.08 um;
+- every scan output gets a buffer beside its pin after stitching;
+- port registers that the tree clocks more than 30 ps before the mean get a
+  delay buffer on their clock pin;
+- the flow repairs slew to 250 ps instead of the library's 320 ps;
+- a repair stage runs on the routed database with extracted parasitics.
+
+2. Results by stage
+===================
+
+The figures of each stage are listed in the following table. Timing is at SS
+with the flow's parasitics of that stage (estimated up to the global route,
+extracted from the detailed route on).
+
+=====================  ==========  ==========  =========  ============================
+Stage                  WNS (ps)    TNS (ps)    Hold (ps)  Other
+=====================  ==========  ==========  =========  ============================
+Placement              -109.5      -10,670     n/a        98,994 placed instances
+Clock tree             -10.4       n/a         +14.1      8,959 hold buffers
+Global route           -29.3       -29.3       +13.6      overflow 0
+Detailed route         -116.8      -321.5      +7.0 (FF)  0 markers, 396 slew misses
+Post-route repair      see below
+=====================  ==========  ==========  =========  ============================
+
+The placed slack misses the specification's gate of -52.5 ps, which run 08
+met at -52.2 ps. The 250 ps slew target buffers the long select nets of the
+section-table decoder at placement (172 buffers in 62 nets), and the worst
+path is that read. The tree step's repair recovered it to -10.4 ps.
+
+Detailed routing converged in 8 iterations and 1 h 36 min, with 0 markers
+(run 11: 64 iterations, 4 markers at the abutting macros)::
+
+    [INFO DRT-0199]   Number of violations = 53374.
+    [INFO DRT-0199]   Number of violations = 14177.
+    [INFO DRT-0199]   Number of violations = 12153.
+    [INFO DRT-0199]   Number of violations = 628.
+    [INFO DRT-0199]   Number of violations = 22.
+    [INFO DRT-0199]   Number of violations = 3.
+    [INFO DRT-0199]   Number of violations = 3.
+    [INFO DRT-0199]   Number of violations = 0.
+
+3. Global route against extraction
+==================================
+
+The worst path is again the section-table read, from
+``u_window.head_handle[7]`` to ``u_probe.decide_section[0]``. The global route
+read -29.3 ps on it and the routed, extracted database -115.5 ps. The script
+``flow/checks/rc_correlation.tcl`` (``make rc-correlation``) timed the 200
+worst endpoints in both databases, path by path and net by net. Its slack
+differences, extracted minus estimated, were as follows::
+
+                                          paths     mean   median    worst     best
+    same path, platform RC                  200     23.0     20.7    -86.2     54.5
+    endpoint worst, platform RC             200     11.8     14.1    -91.1     35.1
+
+The nets on the 200 paths, grouped by estimated length, compare as follows
+(capacitance in fF, wire delay in ps)::
+
+    class       nets     est_c     ext_c  c_rat    est_w    ext_w  w_rat detour
+    0-20 um      465     300.8     258.0   0.86    399.7    404.8   1.01   0.64
+    20-50 um      51     274.9     291.5   1.06    380.7    422.4   1.11   0.98
+    50-100 um     40     505.4     542.9   1.07    770.3    875.9   1.14   0.99
+    >100 um       14     285.3     327.4   1.15    423.9    527.7   1.24   0.99
+
+No net detoured: every net over 5 um routed at 0.92 to 1.01 times its
+estimated length. Resistance agrees within 10%. The extracted capacitance of
+every net over 20 um on the worst path is 13 to 41% above the estimate, and
+the data path is 85 ps slower in all, 34 ps of it in the buffer chain of one
+decoder select net. The clock arrives about 38 ps earlier at both ends when
+extracted, so the clock nets cancel. Short nets are overestimated and long
+ones underestimated, so one factor a layer cannot correct both. A fit by
+layer recovered only 37 of the 86 ps on the worst path, and it was not
+adopted. The global route therefore does not predict routed slack within
+10 ps on this path class, and the flow relies on the repair after routing.
+
+4. Tree and port registers
+==========================
+
+The tree step added 32 delay buffers, one for each leaf net with port
+registers more than 30 ps early. The project's skew script then read, on
+estimated wires::
+
+    clk       slow  mean  408.5 ps, registers  366.8 to  489.5 ps, port registers off by up to  27.2 ps
+    lite_clk  slow  mean  425.3 ps, registers  420.9 to  429.4 ps, port registers off by up to   4.4 ps
+    lite_clk  slow  mean insertion 425.3 ps over 420.0 ps
+
+The port registers moved from 40.9 ps (run 10) to 27.2 ps from the mean. The
+``lite_clk`` tree overshoots the ``clk`` mean by 17 ps, because the root
+buffers are matched against a mean that includes the macro clock pins, and
+its insertion is 5.3 ps over the specification's 420 ps.
+
+The tree step inserted 8,959 hold buffers (run 11: 6,432), the global route
+561 and the post-route repair 478.
+
+5. Repair after routing
+=======================
+
+The repair stage (``flow/bwc/post_route.tcl``) read the routed database with
+its OpenRCX parasitics in both corners::
+
+    Before repair, slow: WNS -116.8, TNS -321.5, hold 11.2, slew 396, cap 0
+    Before repair, fast: WNS 167.3, TNS 0.0, hold 7.0, slew 88, cap 0
+
+The first attempt stopped at once on a clock gate that the stage held as
+don't-touch, whose enable input the resizer had to buffer (RSZ-3006). Clock
+gates are no longer held, because no clock gate master is open to the
+resizer. The second attempt stopped in the setup repair, at -8.5 ps, on the
+incremental global route::
+
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+The stage then repaired without incremental global routing. Slew repair
+inserted 92 buffers in 89 nets, setup repair reached -2.2 ps on its own
+estimates for the changed nets (89 resized, 39 buffers, 2 clones), and hold
+repair inserted 478 buffers. The 1,392 changed nets were then routed around
+the kept wires of the others, on guides from one whole global route. Each
+attempt stopped on a scan enable pin of a flip-flop without an access point,
+twice in the third router iteration, after about 35 minutes each::
+
+    [ERROR DRT-1231] Pin g_slice\[0\].u_slice.slice_data\[23\]$_DFF_P_/SE does not have access point
+
+Rerouting the blocked nets alone brought the error back on other scan enable
+pins, so the stage now routes every net again from the new guides, as the
+first detailed route did. That run was started from the saved routed
+database and had not finished when this record was written, so the repaired
+figures after extraction are not known. The cause of the lost access points
+was not found. The new hold buffers are placed against the flip-flops
+without padding, which is the first thing to examine.
+
+6. Power grid
+=============
+
+Before routing, a static drop estimate in OpenROAD (``analyze_power_grid``,
+with every cell's power set from its area and the 103.6 mW of run 11, a
+script kept outside the repository) compared the grids on this placement.
+Its absolute figures are not those of sign-off, so only the ratios count.
+The worst node was at the probe tag macro in both grids:
+
+=======================  ===========  ===========
+Grid                     Worst VDD    Worst VSS
+=======================  ===========  ===========
+Run 11                   1.00         1.00
+Run 12                   0.52         0.58
+=======================  ===========  ===========
+
+Scaled to run 11's measured 4.41% and 4.67%, this is about 2.3% and 2.7%. A
+variant with macro straps on M6 and M7 as well read 0.21 and 0.39, but was not
+taken into this run.
+
+7. Not run
+==========
+
+The post-route repair has not finished, so the fill, final report, GDS,
+sign-off run, hand-off views, scan shift of the final netlist and the
+extracted port-register skew of this run are not known. The ECO rounds were
+not run. The layout picture was drawn from the routed database before the
+repair.
