@@ -104,7 +104,15 @@ buffers are matched against a mean that includes the macro clock pins, and
 its insertion is 5.3 ps over the specification's 420 ps.
 
 The tree step inserted 8,959 hold buffers (run 11: 6,432), the global route
-561 and the post-route repair 478.
+561 and the post-route repair 478. A script run on the tree's database
+(kept outside the repository) followed each hold buffer to the pins that it
+drives, past other hold buffers. Of those 13,251 pins, 3,684 are scan inputs
+(SI), 1,179 flip-flop D inputs, 882 macro inputs and 7,506 logic inputs on
+paths to registers. The scan inputs are shift paths between flip-flops that
+the chains join by location but the tree clocks from different leaf nets.
+Ordering each chain by leaf net is the fix to try, and it was not tried in
+this run. The 32 port-register delay buffers are a likely part of the rise
+over run 11, since every path into a delayed register needs more hold.
 
 5. Repair after routing
 =======================
