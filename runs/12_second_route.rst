@@ -33,7 +33,7 @@ Placement              -109.5      -10,670     n/a        98,994 placed instance
 Clock tree             -10.4       n/a         +14.1      8,959 hold buffers
 Global route           -29.3       -29.3       +13.6      overflow 0
 Detailed route         -116.8      -321.5      +7.0 (FF)  0 markers, 396 slew misses
-Post-route repair      see below
+Post-route repair      -81.5       -299.3      +5.6 (FF)  0 markers, 252 slew misses
 =====================  ==========  ==========  =========  ============================
 
 The placed slack misses the specification's gate of -52.5 ps, which run 08
@@ -143,9 +143,24 @@ twice in the third router iteration, after about 35 minutes each::
 
 Rerouting the blocked nets alone brought the error back on other scan enable
 pins, so the stage now routes every net again from the new guides, as the
-first detailed route did. That run was started from the saved routed
-database and had not finished when this record was written, so the repaired
-figures after extraction are not known. The cause of the lost access points
+first detailed route did. That run, started from the saved routed database,
+converged in 8 router iterations with no marker and no antenna violation,
+and the stage's own extraction afterwards read the following::
+
+    corner figure        before      after
+    slow   wns           -116.8      -81.5
+    slow   tns           -321.5     -299.3
+    slow   hold            11.2       29.2
+    slow   slew           396.0      252.0
+    fast   wns            167.3      171.0
+    fast   hold             7.0        5.6
+    fast   slew            88.0       62.0
+    all    route_drc          -          0
+
+The repair gained 35 ps of setup and removed a third of the slew misses, but
+the full reroute gave back most of the -2.2 ps that the repair saw on its own
+estimates, so the stage does not close setup or slew on this block. The fill,
+final report and GDS steps were still running when this was written. The cause of the lost access points
 was not found. The new hold buffers are placed against the flip-flops
 without padding, which is the first thing to examine.
 
@@ -172,8 +187,8 @@ taken into this run.
 7. Not run
 ==========
 
-The post-route repair has not finished, so the fill, final report, GDS,
-sign-off run, hand-off views, scan shift of the final netlist and the
-extracted port-register skew of this run are not known. The ECO rounds were
+The sign-off run, hand-off views, scan shift of the final netlist and the
+extracted port-register skew of this run are not known, since the final
+database was not ready when this was written. The ECO rounds were
 not run. The layout picture was drawn from the routed database before the
 repair.

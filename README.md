@@ -41,9 +41,11 @@ its port registers lie within 27.2 ps of the mean on estimated wires (40.9 ps
 before), and its routed database missed setup by 116.8 ps before the repair.
 The repair reached -2.2 ps on its own estimates, but routing its changes
 around the kept wires stopped three times on scan enable pins without an
-access point (DRT-1231). The stage now routes every net again, and that run
-had not finished when this was written, so `make final` is not known to
-complete on the current flow. Run 12 has not been through sign-off, so every miss of run 11
+access point (DRT-1231). The stage now routes every net again. That run
+ended with no marker, and its extraction read setup -81.5 ps, hold +5.6 ps
+and 252 slew misses at SS, so the repair after routing does not close setup
+or slew on this block. The final steps were still running when this was
+written. Run 12 has not been through sign-off, so every miss of run 11
 still stands in `signoff/pending` with its figure. See
 [runs/12_second_route.rst](runs/12_second_route.rst).
 
@@ -72,7 +74,7 @@ d6a7d7d. Run records are in [runs/](runs/README.rst).
 | Global route overflow | 0 | 0 | run 12 |
 | Scan chains | 16, each in one clock domain, shifting | 16 chains shift (15 of 1,074, one of 87), placed and final netlists | scan check, CI and run 11 |
 | Setup and hold at SS and FF, both modes, extracted | met at 952.32 MHz | setup -105.0 ps (15 endpoints), hold +3.7 ps | signoff, run 11 |
-| Setup at SS, routed and extracted, before the post-route repair | met | -116.8 ps, TNS -321.5 ps | run 12 |
+| Setup at SS, routed and extracted | met | -116.8 ps before the post-route repair, -81.5 ps after (TNS -299.3 ps, 252 slew misses) | run 12 |
 | Setup at the ECO period, global route, estimated wires | cells on failing paths well under 4% | -62.0 ps at 1017.3 ps, 175 endpoints, 696 cells (0.61%) | run 12, `make check-eco-margin` |
 | Port registers from the mean clock arrival, extracted | within 52.5 ps | 55.0 ps | signoff, run 11 |
 | Slew limit | met | 376 pins over at SS | signoff, run 11 |
