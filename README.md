@@ -54,7 +54,8 @@ Figures marked CI come from `make ci` on a clean clone of commit 5a09d5a,
 with an empty HOME (RTL as of commit 9723440). Figures marked run 11 come from
 the full sign-off run on the flow of commit 707e29f, and those marked run 12
 from the flow's own reports and the project's scripts on the flow of commit
-d6a7d7d. Run records are in [runs/](runs/README.rst).
+d6a7d7d, except the figures after the post-route repair, which used the
+repair stage of commit 842b020. Run records are in [runs/](runs/README.rst).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
