@@ -7,6 +7,7 @@
     "rtl/bwc_tag_ram.sv",
     "rtl/bwc_window_ram.sv",
     "rtl/bwc_hash.sv",
+    "rtl/bwc_handle_decode.sv",
     "rtl/bwc_window.sv",
     "rtl/bwc_sections.sv",
     "rtl/bwc_lines.sv",

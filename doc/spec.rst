@@ -90,7 +90,8 @@ request moves through the stages in the following table.
 =====  ======================================================================
 Cycle  Delivery stage
 =====  ======================================================================
-0      The request is on the west ports and is registered at edge 0.
+0      The request is on the west ports and is registered at edge 0,
+       with the one-hot selects of its handle (section 3.3).
 1      The set is folded from ``beam_id`` and the delivery tag copy is
        addressed. The handle's section state is read (2,048 to 1) and
        registered.
@@ -125,7 +126,8 @@ Its stages are listed in the following table.
 Stage  Probe stage
 =====  ======================================================================
 P0     The window is read at its head. The macro's output is loaded into
-       the window's head register one cycle later.
+       the window's head register one cycle later, with the one-hot
+       selects of the handle (section 3.3).
 P1     The set is folded from the descriptor's ``beam_id`` and the probe tag
        copy is addressed. The handle's section state is read (2,048 to 1)
        and registered.
@@ -143,6 +145,26 @@ descriptor to the window. The descriptor is written at the window tail in
 the cycle after P2, and ``desc_ready`` is low in that cycle, so the window's
 single write port is free for it. The returned descriptor keeps only its
 ``beam_id`` and ``handle``, and its other fields are stored as 0.
+
+3.3 Section-table reads
+-----------------------
+
+The section table is read for the probe in P1 and for the delivery in cycle
+1, each through an AND-OR tree over the 2,048 states. A tree is selected by
+a one-hot high select (32 groups of 64 handles) and a one-hot low select (64
+handles within each group). Each select is decoded one cycle ahead, from the
+window macro's output for the probe and from ``req_data`` for the delivery,
+and registered on the same edge and with the same enable as the handle
+itself. The read itself stays in P1 and cycle 1, so it sees every write up
+to that cycle, and writes pending on its closing edge are forwarded by a
+compare of the whole handle.
+
+Decoding in the read cycle left about 300 ps of the read path in the
+decoder and its buffered select nets. With the decoder there, run 12 (see
+the run records) missed setup at SS after routing and repair by 81.5 ps on
+the probe read and 34.1 ps on the delivery read. The delivery's select registers are fed
+from an input port, so they count among the port registers of section 8.5.
+
 
 4. Memories
 ===========
@@ -735,10 +757,14 @@ budgets in the following table.
      - about 720 ps
      - about 690 ps
      - period less 240 ps, 55 ps and uncertainty (723.5 ps and 690.8 ps)
+   * - Window macro output through the handle decoder to the probe's select registers
+     - 778.5 ps
+     - 745.8 ps
+     - as the tag macro output above
    * - Section table read (2,048 to 1)
      - 1 cycle
      - 1 cycle
-     - from the request or probe register
+     - from the registered selects of the probe or the delivery (section 3.3)
    * - Scan ports in ``shift``
      - 5.7 ns
      - 5.7 ns

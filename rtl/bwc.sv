@@ -111,11 +111,15 @@ module bwc #(
 
     // Section table
     logic [10:0] probe_read_handle;
+    logic [31:0] probe_read_high;
+    logic [63:0] probe_read_low;
     logic [1:0]  probe_read_state;
     logic        probe_write_valid;
     logic [10:0] probe_write_handle;
     logic [1:0]  probe_write_state;
     logic [10:0] deliver_read_handle;
+    logic [31:0] deliver_read_high;
+    logic [63:0] deliver_read_low;
     logic [1:0]  deliver_read_state;
     logic        deliver_write_valid;
     logic [10:0] deliver_write_handle;
@@ -256,6 +260,8 @@ module bwc #(
         .head_valid   (head_valid),
         .head_beam    (head_beam),
         .head_handle  (head_handle),
+        .head_high    (probe_read_high),
+        .head_low     (probe_read_low),
         .head_take    (head_take),
         .retry        (retry),
         .retry_valid  (retry_valid),
@@ -358,8 +364,12 @@ module bwc #(
         .deliver_write_handle (deliver_write_handle),
         .deliver_write_state  (deliver_write_state),
         .probe_read_handle    (probe_read_handle),
+        .probe_read_high      (probe_read_high),
+        .probe_read_low       (probe_read_low),
         .probe_read_state     (probe_read_state),
         .deliver_read_handle  (deliver_read_handle),
+        .deliver_read_high    (deliver_read_high),
+        .deliver_read_low     (deliver_read_low),
         .deliver_read_state   (deliver_read_state)
     );
 
@@ -452,6 +462,8 @@ module bwc #(
         .req_valid            (req_valid),
         .req_data             (req_data),
         .section_read_handle  (deliver_read_handle),
+        .section_read_high    (deliver_read_high),
+        .section_read_low     (deliver_read_low),
         .section_read_state   (deliver_read_state),
         .section_write_valid  (deliver_write_valid),
         .section_write_handle (deliver_write_handle),

@@ -17,6 +17,8 @@ module bwc_deliver (
 
     // Section table
     output logic [10:0] section_read_handle,
+    output logic [31:0] section_read_high,
+    output logic [63:0] section_read_low,
     input  logic [1:0]  section_read_state,
     output logic        section_write_valid,
     output logic [10:0] section_write_handle,
@@ -83,6 +85,10 @@ module bwc_deliver (
     logic        request_active;
     logic [14:0] request_beam;
     logic [10:0] request_handle;
+    logic [31:0] port_high;
+    logic [63:0] port_low;
+    logic [31:0] request_high;
+    logic [63:0] request_low;
     logic [4:0]  request_set;
     logic [9:0]  request_tag;
 
@@ -150,10 +156,22 @@ module bwc_deliver (
         end
     end
 
+    // The handle's one-hot selects are registered with it, so that the
+    // section-table read in cycle 1 starts from registers. They always equal
+    // the decode of request_handle, since both load on the same edge from the
+    // same bits.
+    bwc_handle_decode u_decode (
+        .handle (req_data[25:15]),
+        .high   (port_high),
+        .low    (port_low)
+    );
+
     always_ff @(posedge clk) begin
         if (req_valid) begin
             request_beam   <= req_data[14:0];
             request_handle <= req_data[25:15];
+            request_high   <= port_high;
+            request_low    <= port_low;
         end
     end
 
@@ -170,6 +188,8 @@ module bwc_deliver (
     assign tag_read_enable     = request_valid;
     assign tag_read_address    = request_set;
     assign section_read_handle = request_handle;
+    assign section_read_high   = request_high;
+    assign section_read_low    = request_low;
 
     always_ff @(posedge clk) begin
         if (rst) begin

@@ -15,10 +15,14 @@ module bwc_sections (
     input  logic [10:0] deliver_write_handle,
     input  logic [1:0]  deliver_write_state,
 
-    // Reads
+    // Reads: each handle with its registered one-hot selects
     input  logic [10:0] probe_read_handle,
+    input  logic [31:0] probe_read_high,
+    input  logic [63:0] probe_read_low,
     output logic [1:0]  probe_read_state,
     input  logic [10:0] deliver_read_handle,
+    input  logic [31:0] deliver_read_high,
+    input  logic [63:0] deliver_read_low,
     output logic [1:0]  deliver_read_state
 );
 
@@ -29,10 +33,6 @@ module bwc_sections (
     logic [31:0]        deliver_high;
     logic [63:0]        deliver_low;
     logic               deliver_early;
-    logic [31:0]        probe_read_high;
-    logic [63:0]        probe_read_low;
-    logic [31:0]        deliver_read_high;
-    logic [63:0]        deliver_read_low;
     logic [1:0]         probe_table;
     logic [1:0]         deliver_table;
 
@@ -86,16 +86,11 @@ module bwc_sections (
     // Reads
     // ------------------------------------------------------------------------
 
-    // AND-OR trees over a one-hot decode of the handle
+    // AND-OR trees over the one-hot selects, which the window and the
+    // delivery decode a cycle ahead and register with the handle. The table
+    // itself is read in the same cycle as before, so every write up to the
+    // read cycle is in the table or among the pending writes below.
     always_comb begin
-        for (int index = 0; index < 32; index++) begin
-            probe_read_high[index]   = probe_read_handle[10:6] == 5'(index);
-            deliver_read_high[index] = deliver_read_handle[10:6] == 5'(index);
-        end
-        for (int index = 0; index < 64; index++) begin
-            probe_read_low[index]   = probe_read_handle[5:0] == 6'(index);
-            deliver_read_low[index] = deliver_read_handle[5:0] == 6'(index);
-        end
         probe_table   = '0;
         deliver_table = '0;
         for (int index = 0; index < 2048; index++) begin

@@ -17,6 +17,8 @@ module bwc_window (
     output logic        head_valid,
     output logic [14:0] head_beam,
     output logic [10:0] head_handle,
+    output logic [31:0] head_high,
+    output logic [63:0] head_low,
     input  logic        head_take,
 
     // Return from the probe
@@ -46,6 +48,8 @@ module bwc_window (
     /* verilator lint_on UNUSEDSIGNAL */
     logic [6:0]  held;
     logic [6:0]  held_next;
+    logic [31:0] fetch_high;
+    logic [63:0] fetch_low;
 
     // Writes
     // desc_ready is low in the cycle after a probe returns a descriptor, so
@@ -94,10 +98,22 @@ module bwc_window (
     );
 
     // Head register
+    // The handle's one-hot selects are decoded from the macro output and
+    // registered with the handle, so that the probe's section-table read in
+    // the next cycle starts from registers. They always equal the decode of
+    // head_handle, since both load on the same edge from the same bits.
+    bwc_handle_decode u_decode (
+        .handle (read_data[63:53]),
+        .high   (fetch_high),
+        .low    (fetch_low)
+    );
+
     always_ff @(posedge clk) begin
         if (fetch_take) begin
             head_beam   <= read_data[14:0];
             head_handle <= read_data[63:53];
+            head_high   <= fetch_high;
+            head_low    <= fetch_low;
         end
     end
 

@@ -96,39 +96,29 @@ proc clock_attach_macro_pins {detached} {
   utl::report "Macro clock pins attached: [llength $detached]"
 }
 
-# Mean insertion delay of a clock at its registers, in the library's time
-# unit, from the propagated arrival at each register clock pin
-proc clock_mean_latency {clock} {
-  set total 0.0
-  set count 0
-  foreach pin [get_pins -quiet -of_objects [all_registers -clock $clock -edge_triggered] -filter "direction==input"] {
-    if {![get_property $pin is_clock]} {
-      continue
-    }
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival ne "" && $arrival ne "INF"} {
-      set total [expr {$total + $arrival}]
-      incr count
-    }
-  }
-  return [expr {$count ? $total / $count : 0.0}]
+# Mean arrival of a clock at its flip-flops at the slow corner, in ps, as
+# the sign-off helper measures it (macro clock pins left out)
+proc clock_mean_arrival {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  return [expr {[dict get $means slow] * 1e12}]
 }
 
 # The AXI4-Lite clock comes from the same source as the core clock and its
 # tree is a tenth of the size, so its registers would be clocked hundreds of
 # picoseconds early against the core registers that they talk to. Buffers
-# go in at the root of the smaller tree until its mean insertion delay meets
-# the larger one's.
+# go in at the root of the smaller tree until its mean arrival meets the
+# larger one's. Both means are taken over flip-flops only, as the skew check
+# takes them: a mean with the macro clock pins in it overshot by 17 ps.
 proc clock_match_latency {clock reference master} {
   set block  [ord::get_db_block]
   set bterm  [$block findBTerm [get_property [lindex [get_property [get_clocks $clock] sources] 0] full_name]]
   set master [[ord::get_db] findMaster $master]
   lassign [$bterm getFirstPinLocation] ok x y
-  set target [clock_mean_latency $reference]
+  set target [clock_mean_arrival $reference]
   set step   0.0
   set count  0
-  while {[set gap [expr {$target - [clock_mean_latency $clock]}]] > $step / 2} {
-    set before [clock_mean_latency $clock]
+  while {[set gap [expr {$target - [clock_mean_arrival $clock]}]] > $step / 2} {
+    set before [clock_mean_arrival $clock]
     set root   [$bterm getNet]
     set name   "clkbuf_match_${clock}_$count"
     set buffer [odb::dbInst_create $block $master $name]
@@ -143,11 +133,11 @@ proc clock_match_latency {clock reference master} {
     $buffer setLocation $x [expr {$y + 2000}]
     $buffer setPlacementStatus PLACED
     estimate_parasitics -placement
-    set step [expr {[clock_mean_latency $clock] - $before}]
+    set step [expr {[clock_mean_arrival $clock] - $before}]
     incr count
   }
-  utl::report [format "Clock %s: %d buffers at the root, mean insertion %.1f against %.1f for %s" \
-    $clock $count [clock_mean_latency $clock] $target $reference]
+  utl::report [format "Clock %s: %d buffers at the root, mean arrival %.1f ps against %.1f ps for %s" \
+    $clock $count [clock_mean_arrival $clock] $target $reference]
 }
 
 # Port registers clocked more than limit before the mean arrival of their
