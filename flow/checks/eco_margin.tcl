@@ -6,6 +6,7 @@
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(FLOW_LIB_DIR)/eco.tcl
 read_db $::env(MARGIN_ODB)
 
 set block [ord::get_db_block]
@@ -73,21 +74,8 @@ if {[llength $routed] > 0} {
     }
   }
 
-  # Every corner must see wire capacitance on a sample of routed nets
-  set sample [lrange $routed 0 49]
-  foreach corner $::env(CORNERS) {
-    set total 0.0
-    foreach name $sample {
-      utl::redirectStringBegin
-      report_net -scene $corner $name
-      set report [utl::redirectStringEnd]
-      if {[regexp {Wire capacitance: ([0-9.]+)} $report -> wire]} {
-        set total [expr {$total + $wire}]
-      }
-    }
-    if {$total <= 0.0} {
-      give_up "corner $corner has no extracted wire capacitance"
-    }
+  if {[catch {eco_check_annotation} message]} {
+    give_up $message
   }
 } elseif {[env_var_equals MARGIN_ESTIMATE 1]} {
   # Unrouted databases only, for trials before detailed routing. Clock wires

@@ -4,20 +4,11 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] verdict.tcl]
+source [file join [file dirname [info script]] cells.tcl]
 
 # Targets
 set touched_limit 4.0
 set slvt_limit    28.0
-
-proc load_block {path} {
-  if {![file exists $path]} {
-    puts "eco touched: no database at $path"
-    exit 1
-  }
-  set db [odb::dbDatabase_create]
-  odb::read_db $db $path
-  return [[$db getChip] getBlock]
-}
 
 # Master, place and orientation of every instance. Fill, decap and taps are
 # left out, since an ECO round removes and refills them. Cells are counted
@@ -95,22 +86,7 @@ dict for {name entry} $eco_macros {
 # Threshold voltages
 # ----------------------------------------------------------------------------
 
-# Counted as make check-targets counts them: taps in, fill, decap and macros out
-set cells   0
-set slvt    0
-set unknown {}
-foreach inst [$eco_block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [regexp {^(FILLER|DECAP)} [$master getName]]} {
-    continue
-  }
-  incr cells
-  if {![regexp {_ASAP7_75t_(L|R|SL|SRAM)$} [$master getName] -> flavor]} {
-    lappend unknown [$master getName]
-  } elseif {$flavor eq "SL"} {
-    incr slvt
-  }
-}
+lassign [threshold_voltages $eco_block] cells slvt unknown
 set slvt_share [expr {$cells > 0 ? 100.0 * $slvt / $cells : 100.0}]
 
 # ----------------------------------------------------------------------------
@@ -128,7 +104,7 @@ check [expr {[dict size $frozen_macros] > 0 && [llength $macros] == 0}] \
 check [expr {$share <= $touched_limit}] \
   [format "touched instances %.2f%% of %d, limit %.1f%%" $share [dict size $frozen] $touched_limit]
 check [expr {$cells > 0 && [llength $unknown] == 0}] \
-  "every cell has a known threshold voltage ([llength [lsort -unique $unknown]] masters unknown)"
+  "every cell has a known threshold voltage ([llength $unknown] masters unknown)"
 check [expr {$slvt_share <= $slvt_limit}] \
   [format "SLVT share %.1f%% of %d cells, limit %.1f%%" $slvt_share $cells $slvt_limit]
 

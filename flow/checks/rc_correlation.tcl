@@ -365,20 +365,11 @@ if {[env_var_equals RC_SESSION estimate]} {
 # ============================================================================
 
 proc rc_estimate_session {stem layer_rc} {
-  set openroad openroad
-  if {[env_var_exists_and_non_empty OPENROAD_EXE]} {
-    set openroad $::env(OPENROAD_EXE)
-  }
-  set threads 4
-  if {[env_var_exists_and_non_empty NUM_CORES]} {
-    set threads $::env(NUM_CORES)
-  }
   set ::env(RC_SESSION)  estimate
   set ::env(RC_STEM)     $stem
   set ::env(RC_LAYER_RC) $layer_rc
   file delete $::rc_dir/$stem.tcl
-  set failed [catch {exec $openroad -no_init -no_splash -exit -threads $threads $::rc_script \
-                       > $::rc_dir/$stem.log 2>@1} message]
+  set failed [catch {exec {*}[eco_openroad] -exit $::rc_script > $::rc_dir/$stem.log 2>@1} message]
   unset ::env(RC_SESSION) ::env(RC_STEM) ::env(RC_LAYER_RC)
   if {$failed} {
     error "rc_correlation: estimate session $stem failed, see $::rc_dir/$stem.log"

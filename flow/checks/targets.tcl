@@ -4,6 +4,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] verdict.tcl]
+source [file join [file dirname [info script]] cells.tcl]
 
 # Targets
 # The plan is 97,500 placed instances at L = 16, held within 10% either
@@ -12,20 +13,6 @@ source [file join [file dirname [info script]] verdict.tcl]
 set planned_count 97500
 set count_margin  0.10
 set slvt_limit    [expr {[info exists ::env(TARGETS_SLVT_PCT)] ? $::env(TARGETS_SLVT_PCT) : 15.0}]
-
-proc load_block {path} {
-  if {![file isfile $path]} {
-    error "targets: no database $path"
-  }
-  set db [odb::dbDatabase_create]
-  odb::read_db $db $path
-  return [[$db getChip] getBlock]
-}
-
-proc physical_only {master} {
-  set name [$master getName]
-  return [expr {[string match FILLER* $name] || [string match DECAP* $name]}]
-}
 
 # Placed count
 # Taps and macros count, fillers and decaps do not. The count may come from
@@ -48,21 +35,7 @@ foreach inst [$count_block getInsts] {
 
 # Threshold voltages
 set block   [expr {$count_odb eq $::env(TARGETS_ODB) ? $count_block : [load_block $::env(TARGETS_ODB)]}]
-set cells   0
-set slvt    0
-set unknown {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[physical_only $master] || [$master isBlock]} {
-    continue
-  }
-  incr cells
-  if {![regexp {_ASAP7_75t_(L|R|SL|SRAM)$} [$master getName] -> flavor]} {
-    lappend unknown [$master getName]
-  } elseif {$flavor eq "SL"} {
-    incr slvt
-  }
-}
+lassign [threshold_voltages $block] cells slvt unknown
 
 # Checks
 puts "count from [file tail $count_odb], threshold voltages from [file tail $::env(TARGETS_ODB)]"
@@ -72,7 +45,7 @@ check [expr {abs($ratio - 1.0) <= $count_margin}] \
   [format "placed instances %d against the plan's %d (%+.1f%%), limit %.0f%% either way" \
      $instances $planned_count [expr {100.0 * ($ratio - 1.0)}] [expr {100.0 * $count_margin}]]
 check [expr {$cells > 0 && [llength $unknown] == 0}] \
-  "every cell has a known threshold voltage ([llength [lsort -unique $unknown]] masters unknown)"
+  "every cell has a known threshold voltage ([llength $unknown] masters unknown)"
 set share [expr {$cells > 0 ? 100.0 * $slvt / $cells : 100.0}]
 check [expr {$share <= $slvt_limit}] [format "SLVT share %.1f%% of %d cells, limit %.1f%%" $share $cells $slvt_limit]
 

@@ -7,11 +7,8 @@
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# Extracted in a session of its own, then read into every corner. Extraction
-# rewrites the wires of the session's database, and the detailed router then
-# breaks on every net that keeps its wire. Read without -corner, the SPEF
-# reaches one corner only and the other is timed from estimates.
-proc eco_extract {odb spef} {
+# Command line of a separate openroad session, with the flow's thread count
+proc eco_openroad {} {
   set openroad openroad
   if {[env_var_exists_and_non_empty OPENROAD_EXE]} {
     set openroad $::env(OPENROAD_EXE)
@@ -20,6 +17,14 @@ proc eco_extract {odb spef} {
   if {[env_var_exists_and_non_empty NUM_CORES]} {
     set threads $::env(NUM_CORES)
   }
+  return [list $openroad -no_init -no_splash -threads $threads]
+}
+
+# Extracted in a session of its own, then read into every corner. Extraction
+# rewrites the wires of the session's database, and the detailed router then
+# breaks on every net that keeps its wire. Read without -corner, the SPEF
+# reaches one corner only and the other is timed from estimates.
+proc eco_extract {odb spef} {
   set commands [join [list \
     "read_db $odb" \
     "define_process_corner -ext_model_index 0 X" \
@@ -27,8 +32,7 @@ proc eco_extract {odb spef} {
     "write_spef $spef" \
     "exit"] "\n"]
   file delete $spef
-  exec $openroad -no_init -no_splash -threads $threads << $commands \
-    > [file rootname $spef]_extract.log 2>@1
+  exec {*}[eco_openroad] << $commands > [file rootname $spef]_extract.log 2>@1
   if {![file exists $spef]} {
     error "eco: no parasitics extracted from $odb"
   }
