@@ -150,21 +150,18 @@ single write port is free for it. The returned descriptor keeps only its
 -----------------------
 
 The section table is read for the probe in P1 and for the delivery in cycle
-1, each through an AND-OR tree over the 2,048 states. A tree is selected by
-a one-hot high select (32 groups of 64 handles) and a one-hot low select (64
-handles within each group). Each select is decoded one cycle ahead, from the
-window macro's output for the probe and from ``req_data`` for the delivery,
-and registered on the same edge and with the same enable as the handle
-itself. The read itself stays in P1 and cycle 1, so it sees every write up
-to that cycle, and writes pending on its closing edge are forwarded by a
-compare of the whole handle.
+1, each through an AND-OR tree over the 2,048 states. A one-hot high select
+picks one of 32 groups of 64 handles, and a one-hot low select one handle in
+each group. Both selects are decoded a cycle ahead, from the window macro's
+output for the probe and from ``req_data`` for the delivery, and registered
+on the same edge and with the same enable as the handle. The read stays in P1
+and cycle 1, so it sees every write up to that cycle, and the writes pending
+on its closing edge are forwarded by a compare of the whole handle.
 
-Decoding in the read cycle left about 300 ps of the read path in the
-decoder and its buffered select nets. With the decoder there, run 12 (see
-the run records) missed setup at SS after routing and repair by 81.5 ps on
-the probe read and 34.1 ps on the delivery read. The delivery's select registers are fed
-from an input port, so they count among the port registers of section 8.5.
-
+Decoding in the read cycle put about 300 ps of decoder and select buffers
+into the read paths, which missed setup after routing in run 12. The
+delivery's select registers are fed from an input port, so they count among
+the port registers of section 8.5.
 
 4. Memories
 ===========

@@ -159,8 +159,7 @@ and the stage's own extraction afterwards read the following::
 
 The repair gained 35 ps of setup and removed a third of the slew misses, but
 the full reroute gave back most of the -2.2 ps that the repair saw on its own
-estimates, so the stage does not close setup or slew on this block. The fill,
-final report and GDS steps were still running when this was written. The cause of the lost access points
+estimates, so the stage does not close setup or slew on this block. The cause of the lost access points
 was not found. The new hold buffers are placed against the flip-flops
 without padding, which is the first thing to examine.
 
@@ -184,11 +183,56 @@ Scaled to run 11's measured 4.41% and 4.67%, this is about 2.3% and 2.7%. A
 variant with macro straps on M6 and M7 as well read 0.21 and 0.39, but was not
 taken into this run.
 
-7. Not run
+7. Sign-off run
+===============
+
+The final database of this run (fill, final report and GDS after the repair
+stage of commit 842b020) went through ``signoff run signoff/bwc.toml -j 5``
+(signoff 1.6d) from a separate checkout of commit d390e2c, in 38 minutes.
+The run was not recorded with ``--record``. Its verdict::
+
+    SIGNOFF FAIL bwc (not signed off): 23 passed; failed: routing, ir, clocks,
+    electrical, record; open: slack
+
+The classes of run 11 stand as follows:
+
+=====================  ===============================  ===============================
+Class                  Run 11                           Run 12
+=====================  ===============================  ===============================
+Setup, SS              -105.0 ps, 15 endpoints          -81.5 ps, 13 endpoints (TNS -299.3)
+Hold                   +3.7 ps                          +5.6 ps
+Slew, SS               376 pins, worst 424 ps           17 pins, worst 353.7 ps
+Port buffers           4 scan outputs unbuffered        pass
+Port-register skew     55.0 ps                          33.1 ps
+Routing                4 M4 spacing markers             pass
+Static IR drop         4.41% VDD, 4.67% VSS             2.31% VDD, 2.78% VSS
+Structure, crossings   pass (partial run)               pass
+DRC, LVS               pass                             pass
+=====================  ===============================  ===============================
+
+The failures of routing and IR, and the port-register one under clocks, are
+pending rows with nothing left under them, so those rows came out of
+``signoff/pending``. A new miss is the clock-pin slew at TT on one register,
+``u_core_reset.stage2_n$_DFF_P_/CLK`` at 65.1 ps against 60 ps. The tree
+builder hung it on the level-6 net ``clknet_6_3_0_clk_regs`` (a BUFx8 with 10
+other loads), and the flow then added to that net a 25 um branch to the
+clock buffer of a data macro. The worst IR drop lies at the probe tag macro,
+as before. The ``record`` failure compares this setup slack with run 11's
+recorded figure.
+
+The routed database was also timed at the ECO period (1017.25 ps) with its
+own OpenRCX extraction (``make check-eco-margin`` on the final database)::
+
+    check  corner   WNS (ps)     TNS (ps)    failing
+    setup  slow       -114.3      -1426.7        116
+    hold   slow         29.2          0.0          0
+    hold   fast          5.6          0.0          0
+    eco margin: 505 distinct cells on the 116 failing setup paths at slow, 0.44% of 114569 placed cells
+
+8. Not run
 ==========
 
-The sign-off run, hand-off views, scan shift of the final netlist and the
-extracted port-register skew of this run are not known, since the final
-database was not ready when this was written. The ECO rounds were
-not run. The layout picture was drawn from the routed database before the
-repair.
+The hand-off views and the project's own scripts on the final database
+(scan shift, skew, targets) were not run on this database. The ECO rounds
+were not run. The layout picture was drawn from the routed database before
+the repair.

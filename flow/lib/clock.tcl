@@ -96,11 +96,15 @@ proc clock_attach_macro_pins {detached} {
   utl::report "Macro clock pins attached: [llength $detached]"
 }
 
-# Mean arrival of a clock at its flip-flops at the slow corner, in ps, as
-# the sign-off helper measures it (macro clock pins left out)
+# Mean arrival of a clock at its registers at the slow corner, as the port
+# budgets of the SDC take it (macro clock pins left out). The SDC that the
+# stage reads first is the flow's written copy, which does not load the
+# helper, so it is loaded here.
 proc clock_mean_arrival {clock} {
-  lassign [::clock_arrival::measure $clock] name pins means
-  return [expr {[dict get $means slow] * 1e12}]
+  if {[info commands ::mean_clock_arrival] eq ""} {
+    source /opt/signoff/sdc.tcl
+  }
+  return [mean_clock_arrival $clock slow]
 }
 
 # The AXI4-Lite clock comes from the same source as the core clock and its
