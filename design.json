@@ -70,7 +70,8 @@
       "+test=fill_queue",
       "+test=sections",
       "+test=collisions",
-      "+test=handles"
+      "+test=handles",
+      "+test=section_read"
     ]
   },
   "spec": "doc/spec.rst",

@@ -174,7 +174,87 @@ it.
      - ``sections``, and the handle reuse rule of the Bled-BWC Integration
        Notes, section 2
 
-A bare name in code type, such as ``fill_queue``, is one of the twelve runs of
+A bare name in code type, such as ``fill_queue``, is one of the thirteen runs of
 the testbench, selected with ``+test=NAME``. The protocol model case is
 described in Protocol models, section 6. The other entries are runs of the flow
 and of the project's scripts.
+
+2. Section-Table Select Change
+==============================
+
+Commit 3deabb5 registers the one-hot selects of both section-table reads a
+cycle ahead of the read (Bled-BWC Design Specification, section 3.3). The
+change was reviewed apart from its writing, against the commit before it.
+The review read ``bwc_window``, ``bwc_sections``, ``bwc_deliver``,
+``bwc_probe``, ``bwc_handle_decode`` and ``bwc_window_ram`` whole, the
+connections in ``bwc``, and sections 1 to 3, 5.5 and 7 to 11 of the
+specification. It ran Verilator lint, the twelve bench runs of the time,
+the four-state check and its self-test, and a comparison of the old and new
+RTL side by side on the same random inputs (seven seeds of 200,000 cycles,
+with core resets, back-to-back requests, stalled heads and retries), kept
+outside the repository. It did not run synthesis, timing or a formal
+equivalence check. Its findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - A select register could hold the decode of another handle than the
+       handle register, and a read would return another section's state.
+     - none
+     - Each select loads in the same process, on the same enable and from
+       the same bits as its handle. The side-by-side comparison found equal
+       outputs, section tables and read states in every cycle.
+     - ``section_read``
+   * - R2
+     - A section-state write to the handle in the added cycle could be
+       missed.
+     - none
+     - The table is still read live in P1 and cycle 1, and the writes
+       pending on the closing edge are forwarded by a compare of the whole
+       handle.
+     - ``section_read``, ``collisions``
+   * - R3
+     - A mutant that loads the window's selects whenever the fetch stage
+       holds a descriptor, and not when the head register loads, passed all
+       twelve bench runs. It reads the next descriptor's section while the
+       head stalls, and the difference reaches a port as a counter value.
+       Mutants that forward a pending write by the low handle bits only, or
+       by bits 10 to 1, also passed them.
+     - medium
+     - The bench run ``section_read`` lands probe and delivery writes to
+       the handle in every cycle from two before the decode to two after
+       the write, with the head stalled behind a full fill queue, and
+       writes to the handles that share its high or its low part. It fails
+       on all five mutants that were tried (listed in the commit that
+       added it).
+     - ``section_read``
+   * - R4
+     - The 96 delivery select registers are fed through a decoder from
+       ``req_data``, so they are port registers. They sit at the read tree
+       rather than at the west pins, and a delay buffer on their clock would
+       come off the read's slack.
+     - medium
+     - Their skew is judged with the other port registers after the tree and
+       at sign-off (run 13).
+     - ``make check-skew``, run 13
+   * - R5
+     - The RTL freeze named in the README and the specification predates
+       the change, which adds 192 flip-flops.
+     - medium
+     - The README, the run records and the specification name the new RTL
+       commit and its counts.
+     - run 13
+   * - R6
+     - The new decoder file's banner has twelve words and the file opens
+       with a summary, and the same four-line reason stands in three files.
+     - low
+     - Left for the next RTL change, because an edit to a comment restarts
+       the flow from synthesis and run 13 was under way on this RTL.
+     - none

@@ -139,6 +139,7 @@ module bwc_tb;
     logic [63:0]  descriptor_queue [$];
     bit           descriptor_skip  [$];
     longint       last_accept_edge = 0;
+    bit           accepted_at      [longint];
 
     // Requests and deliveries
     longint       last_request     = -NEVER;
@@ -326,6 +327,7 @@ module bwc_tb;
                 void'(descriptor_skip.pop_front());
             end
             last_accept_edge = edge_count;
+            accepted_at[edge_count] = 1;
             accepted_now = 1;
         end
         if (!rst_n) begin
@@ -2354,6 +2356,453 @@ module bwc_tb;
     endtask
 
     // ========================================================================
+    // Run: section-state writes around a section read
+    // ========================================================================
+
+    // Cycles of the two reads, with the descriptor accepted at edge A and
+    // the request sampled at edge R, window empty and probe idle:
+    //
+    //   probe     decode A + 2, read (P1) A + 3, act (P2) A + 4, write A + 5
+    //   delivery  decode R,     read R + 1,      act R + 2,      write R + 3
+    //
+    // A write "lands" in the cycle before the edge that stores it. The
+    // delivery acts first when R + 2 < A + 4, and at R = A + 2 both act in
+    // one cycle with the probe first.
+
+    typedef struct {
+        logic [63:0] word;
+        bit          skip;
+        longint      accepted;
+    } timed_descriptor_t;
+
+    int section_case = 0;
+    int stall_case   = 0;
+
+    // Each case has its own handle H = 1024 + 128g + 2i, so that H ^ 64
+    // (same low part, next group of 64) and H ^ 1 (same group) are unused
+    function automatic int case_handle(input int number);
+        int handle;
+        handle = 1024 + 128 * (number / 32) + 2 * (number % 32);
+        model.claim_handle(handle);
+        return handle;
+    endfunction
+
+    // New beams in sets 16 to 23, cached lines in sets 24 to 27
+    function automatic logic [14:0] new_beam(input int number);
+        return beam_at(16 + number % 8, 1600 + number);
+    endfunction
+
+    function automatic logic [14:0] cached_beam(input int number);
+        return beam_at(24 + number % 4, 1500);
+    endfunction
+
+    function automatic int fetches(input logic [14:0] beam);
+        return ar_count.exists(beam) ? ar_count[beam] : 0;
+    endfunction
+
+    task automatic read_count(input logic [11:0] address, output int unsigned count);
+        logic [31:0] data;
+        read_register(address, data);
+        count = data;
+    endtask
+
+    // Descriptors accepted and requests sampled at the edges they name
+    task automatic send_timed(input timed_descriptor_t descriptors [$], input request_t planned [$], input string name);
+        longint last;
+        last = 0;
+        foreach (planned[index]) begin
+            check(planned[index].sampled > edge_count + 1, $sformatf("%s: request planned too late", name));
+            if (planned[index].sampled > last) begin
+                last = planned[index].sampled;
+            end
+        end
+        foreach (descriptors[index]) begin
+            check(descriptors[index].accepted > edge_count + 1, $sformatf("%s: descriptor planned too late", name));
+            if (descriptors[index].accepted > last) begin
+                last = descriptors[index].accepted;
+            end
+        end
+        while (edge_count < last) begin
+            foreach (planned[index]) begin
+                if (edge_count + 1 == planned[index].sampled) begin
+                    schedule_request(planned[index].beam, planned[index].handle, planned[index].outcome,
+                                     planned[index].modelled);
+                end
+            end
+            foreach (descriptors[index]) begin
+                if (edge_count + 1 == descriptors[index].accepted) begin
+                    descriptor_queue.push_back(descriptors[index].word);
+                    descriptor_skip.push_back(descriptors[index].skip);
+                end
+            end
+            @(posedge clk);
+        end
+        @(posedge clk);
+        foreach (descriptors[index]) begin
+            check(accepted_at.exists(descriptors[index].accepted),
+                  $sformatf("%s: descriptor not accepted at edge %0d", name, descriptors[index].accepted));
+        end
+    endtask
+
+    function automatic request_t timed_request(input longint sampled, input section_t section, input outcome_e outcome,
+                                               input bit modelled);
+        request_t planned;
+        planned.sampled  = sampled;
+        planned.beam     = section.beam;
+        planned.handle   = section.handle;
+        planned.outcome  = outcome;
+        planned.modelled = modelled;
+        return planned;
+    endfunction
+
+    // The model takes a probe and a request of one handle in the order in
+    // which the pipelines act. Its margin between probe and request does not
+    // apply, because the order is given here.
+    function automatic outcome_e order_pair(input logic [63:0] word, input bit probe_first);
+        logic [14:0] beam;
+        int          handle;
+        outcome_e    outcome;
+        beam      = word[14:0];
+        handle    = word[63:53];
+        model.now = edge_count;
+        model.descriptors++;
+        model.accept_mark[handle] = model.descriptors;
+        if (probe_first) begin
+            void'(model.probe(word));
+            model.section_probed[handle] = -NEVER;
+            outcome = model.deliver(beam, handle, 0);
+        end else begin
+            outcome = model.deliver(beam, handle, 0);
+            void'(model.probe(word));
+        end
+        return outcome;
+    endfunction
+
+    // Two further requests of a handle show its state in PROTOCOL_COUNT.
+    // From idle the first marks it delivered early and the second is a
+    // fault, from delivered early both are faults, and from pinned the first
+    // unpins and neither is. The handle is then retired.
+    task automatic expect_section(input section_t section, input section_e wanted, input string name);
+        int unsigned counts [3];
+        int unsigned faults [2];
+        int unsigned expected [2];
+        read_count(PROTOCOL_COUNT, counts[0]);
+        for (int index = 0; index < 2; index++) begin
+            send_request(section.beam, section.handle);
+            cycles(4);
+            read_count(PROTOCOL_COUNT, counts[index + 1]);
+            faults[index] = counts[index + 1] - counts[index];
+        end
+        case (wanted)
+            SECTION_PINNED: expected = '{0, 0};
+            SECTION_EARLY:  expected = '{1, 1};
+            default:        expected = '{0, 1};
+        endcase
+        check(faults[0] == expected[0] && faults[1] == expected[1],
+              $sformatf("%s: handle %0d gave faults %0d and %0d, expected %0d and %0d for %s", name, section.handle,
+                        faults[0], faults[1], expected[0], expected[1], wanted.name()));
+        model.section_open[section.handle] = 1;
+    endtask
+
+    // Descriptor and request of one handle, the request at edge A + offset.
+    // Up to offset 2 the delivery's write lands from A to A + 5, around the
+    // probe's decode and read. From offset 3 the probe's write lands in the
+    // delivery's cycle 2 (compare), 1 (read), 0 (decode) and before. An idle
+    // handle's probe fetches a new beam only when it acts first. On an early
+    // handle, the request is a second one and a fault only when it acts
+    // first.
+    task automatic same_handle_read(input bit early, input int offset);
+        int                number;
+        string             name;
+        section_t          section;
+        logic [63:0]       word;
+        bit                probe_first;
+        int unsigned       misses [2];
+        int unsigned       faults [2];
+        int                fetched;
+        timed_descriptor_t descriptors [$];
+        request_t          planned [$];
+
+        number         = section_case++;
+        name           = $sformatf("%s handle, request at offset %0d", early ? "early" : "idle", offset);
+        section.handle = case_handle(number);
+        section.beam   = early ? cached_beam(number) : new_beam(number);
+        if (early) begin
+            send_request(section.beam, section.handle);
+            settle();
+        end
+        fetched = fetches(section.beam);
+        read_count(MISS_COUNT, misses[0]);
+        read_count(PROTOCOL_COUNT, faults[0]);
+
+        probe_first = offset >= 2;
+        word        = descriptor(section.beam, 11'(section.handle), random.next());
+        descriptors.push_back('{word, 1, edge_count + 8});
+        planned.push_back(timed_request(edge_count + 8 + offset, section, order_pair(word, probe_first), 0));
+        send_timed(descriptors, planned, name);
+        settle();
+
+        read_count(MISS_COUNT, misses[1]);
+        read_count(PROTOCOL_COUNT, faults[1]);
+        fetched = fetches(section.beam) - fetched;
+        check(fetched == int'(!early && probe_first), $sformatf("%s: beam fetched %0d times", name, fetched));
+        check(misses[1] - misses[0] == 32'(!early && probe_first),
+              $sformatf("%s: MISS_COUNT rose by %0d", name, misses[1] - misses[0]));
+        check(faults[1] - faults[0] == 32'(early && !probe_first),
+              $sformatf("%s: PROTOCOL_COUNT rose by %0d", name, faults[1] - faults[0]));
+        expect_section(section, (early && probe_first) ? SECTION_EARLY : SECTION_IDLE, name);
+    endtask
+
+    // A write to a neighbour N of H (H ^ 64 or H ^ 1) lands in cycle
+    // A + landing and must leave H's outcome alone.
+    //   kind 0  H idle, its probe fetches. N's request marks N early.
+    //   kind 1  H early, its probe drops. N's request unpins N.
+    //   kind 2  H early, its probe drops. N's probe pins N.
+    task automatic neighbour_read(input int kind, input int flip, input int landing);
+        int                number;
+        string             name;
+        section_t          section;
+        section_t          neighbour;
+        int unsigned       misses [2];
+        int unsigned       faults [2];
+        int                fetched;
+        longint            accepted;
+        timed_descriptor_t descriptors [$];
+        request_t          planned [$];
+
+        number           = section_case++;
+        name             = $sformatf("neighbour H ^ %0d, kind %0d, write in cycle A + %0d", flip, kind, landing);
+        section.handle   = case_handle(number);
+        section.beam     = kind == 0 ? new_beam(number) : cached_beam(number);
+        neighbour.handle = section.handle ^ flip;
+        neighbour.beam   = cached_beam(number + 1);
+        model.claim_handle(neighbour.handle);
+        if (kind != 0) begin
+            send_request(section.beam, section.handle);
+        end
+        if (kind == 1) begin
+            send_descriptor(neighbour.beam, neighbour.handle);
+        end
+        settle();
+        fetched = fetches(section.beam);
+        read_count(MISS_COUNT, misses[0]);
+        read_count(PROTOCOL_COUNT, faults[0]);
+
+        accepted = edge_count + 8;
+        if (kind == 2) begin
+            descriptors.push_back('{descriptor(neighbour.beam, 11'(neighbour.handle), random.next()), 0,
+                                    accepted + landing - 5});
+        end else begin
+            planned.push_back(timed_request(accepted + landing - 3, neighbour, OUTCOME_NONE, 1));
+        end
+        descriptors.push_back('{descriptor(section.beam, 11'(section.handle), random.next()), 0, accepted});
+        send_timed(descriptors, planned, name);
+        settle();
+
+        read_count(MISS_COUNT, misses[1]);
+        read_count(PROTOCOL_COUNT, faults[1]);
+        fetched = fetches(section.beam) - fetched;
+        check(fetched == int'(kind == 0), $sformatf("%s: beam of H fetched %0d times", name, fetched));
+        check(misses[1] - misses[0] == 32'(kind == 0), $sformatf("%s: MISS_COUNT rose by %0d", name, misses[1] - misses[0]));
+        check(faults[1] - faults[0] == 0, $sformatf("%s: PROTOCOL_COUNT rose by %0d", name, faults[1] - faults[0]));
+        if (kind == 0) begin
+            send_descriptor(neighbour.beam, neighbour.handle);
+        end
+        if (kind == 2) begin
+            deliver(neighbour);
+        end
+        expect_section(section, kind == 0 ? SECTION_PINNED : SECTION_IDLE, name);
+    endtask
+
+    // A write to a neighbour N of H lands in cycle R + landing of H's
+    // delivery, with H pinned long before, and must not stop the unpin.
+    //   kind 0  N's probe drops, N delivered early, and writes idle.
+    //   kind 1  N's request marks N early. It can land only in R and
+    //           R + 1, because requests are two cycles apart at least.
+    task automatic neighbour_delivery_read(input int kind, input int flip, input int landing);
+        int                number;
+        string             name;
+        section_t          section;
+        section_t          neighbour;
+        int unsigned       misses [2];
+        int unsigned       faults [2];
+        longint            sampled;
+        timed_descriptor_t descriptors [$];
+        request_t          planned [$];
+
+        number           = section_case++;
+        name             = $sformatf("delivery, neighbour H ^ %0d, kind %0d, write in cycle R + %0d", flip, kind, landing);
+        section.handle   = case_handle(number);
+        section.beam     = cached_beam(number);
+        neighbour.handle = section.handle ^ flip;
+        neighbour.beam   = cached_beam(number + 1);
+        model.claim_handle(neighbour.handle);
+        send_descriptor(section.beam, section.handle);
+        if (kind == 0) begin
+            send_request(neighbour.beam, neighbour.handle);
+        end
+        settle();
+        read_count(MISS_COUNT, misses[0]);
+        read_count(PROTOCOL_COUNT, faults[0]);
+
+        sampled = edge_count + 12;
+        planned.push_back(timed_request(sampled, section, OUTCOME_NONE, 1));
+        if (kind == 0) begin
+            descriptors.push_back('{descriptor(neighbour.beam, 11'(neighbour.handle), random.next()), 0,
+                                    sampled + landing - 5});
+        end else begin
+            planned.push_back(timed_request(sampled + landing - 3, neighbour, OUTCOME_NONE, 1));
+        end
+        send_timed(descriptors, planned, name);
+        settle();
+
+        read_count(MISS_COUNT, misses[1]);
+        read_count(PROTOCOL_COUNT, faults[1]);
+        check(misses[1] == misses[0], $sformatf("%s: MISS_COUNT rose by %0d", name, misses[1] - misses[0]));
+        check(faults[1] == faults[0], $sformatf("%s: PROTOCOL_COUNT rose by %0d", name, faults[1] - faults[0]));
+        if (kind == 1) begin
+            send_descriptor(neighbour.beam, neighbour.handle);
+        end
+        expect_section(section, SECTION_IDLE, name);
+    endtask
+
+    // H waits in the head register (P1) behind a probe S that stalls in P2
+    // on a full fill queue, with K behind it, while a write lands in cycle
+    // A + landing. The queue gets room 30 cycles later, and only then does
+    // H read. The write is H's own request (flip 0), which makes the probe
+    // drop, or a neighbour's, which must not. K is idle in the first case and
+    // delivered early in the others, so that a read through K's selects
+    // changes H's outcome.
+    task automatic stalled_read(input int flip, input int landing);
+        int                number;
+        int                stall;
+        string             name;
+        section_t          queued [$];
+        section_t          section;
+        section_t          stalled;
+        section_t          behind;
+        section_t          neighbour;
+        logic [63:0]       word;
+        int unsigned       misses [2];
+        int unsigned       faults [2];
+        longint            accepted;
+        timed_descriptor_t descriptors [$];
+        request_t          planned [$];
+
+        number = section_case++;
+        stall  = stall_case++;
+        name   = flip == 0 ? $sformatf("stalled, own request, write in cycle A + %0d", landing)
+                           : $sformatf("stalled, neighbour H ^ %0d, write in cycle A + %0d", flip, landing);
+        fill_queue_full(1700 + stall, queued);
+        section.handle = case_handle(number);
+        section.beam   = new_beam(number);
+        stalled        = '{beam_at(28 + stall % 4, 1800 + stall), model.take_handle()};
+        behind         = '{cached_beam(number), model.take_handle()};
+        if (flip != 0) begin
+            neighbour.handle = section.handle ^ flip;
+            neighbour.beam   = cached_beam(number + 1);
+            model.claim_handle(neighbour.handle);
+            send_request(behind.beam, behind.handle);
+            cycles(4);
+        end
+        read_count(MISS_COUNT, misses[0]);
+        read_count(PROTOCOL_COUNT, faults[0]);
+
+        accepted = edge_count + 8;
+        word     = descriptor(section.beam, 11'(section.handle), random.next());
+        descriptors.push_back('{descriptor(stalled.beam, 11'(stalled.handle), random.next()), 0, accepted - 1});
+        descriptors.push_back('{word, flip == 0, accepted});
+        descriptors.push_back('{descriptor(behind.beam, 11'(behind.handle), random.next()), 0, accepted + 1});
+        if (flip == 0) begin
+            planned.push_back(timed_request(accepted + landing - 3, section, order_pair(word, 0), 0));
+        end else begin
+            planned.push_back(timed_request(accepted + landing - 3, neighbour, OUTCOME_NONE, 1));
+        end
+        send_timed(descriptors, planned, name);
+        cycles(30);
+        check(outstanding == FILL_SLOTS && !ar_count.exists(stalled.beam),
+              $sformatf("%s: probe did not stall on the full fill queue", name));
+        memory.hold_data = 0;
+        settle();
+
+        read_count(MISS_COUNT, misses[1]);
+        read_count(PROTOCOL_COUNT, faults[1]);
+        check(fetches(section.beam) == int'(flip != 0),
+              $sformatf("%s: beam of H fetched %0d times", name, fetches(section.beam)));
+        check(misses[1] - misses[0] == 32'(1 + (flip != 0)),
+              $sformatf("%s: MISS_COUNT rose by %0d", name, misses[1] - misses[0]));
+        check(faults[1] - faults[0] == 0, $sformatf("%s: PROTOCOL_COUNT rose by %0d", name, faults[1] - faults[0]));
+        deliver(stalled);
+        if (flip == 0) begin
+            deliver(behind);
+        end else begin
+            send_descriptor(neighbour.beam, neighbour.handle);
+        end
+        deliver_all(queued);
+        settle();
+        expect_section(section, flip == 0 ? SECTION_IDLE : SECTION_PINNED, name);
+    endtask
+
+    task automatic run_section_read();
+        section_t sections [$];
+        int       flips [2] = '{64, 1};
+
+        memory.latency = 6;
+        enable_block(40'h00_0100_0000);
+        for (int set = 24; set < 28; set++) begin
+            sections.push_back(open_section(beam_at(set, 1500)));
+        end
+        settle();
+        deliver_all(sections);
+        settle();
+
+        // One handle, delivery write before, in and after the probe's read
+        // window, then probe write before and in the delivery's
+        for (int offset = -3; offset <= 7; offset++) begin
+            same_handle_read(0, offset);
+        end
+        for (int offset = -1; offset <= 7; offset++) begin
+            same_handle_read(1, offset);
+        end
+
+        // Neighbours in the same cycles, then around the delivery's decode
+        // (R), read (R + 1) and compare (R + 2)
+        foreach (flips[index]) begin
+            for (int landing = 0; landing <= 5; landing++) begin
+                neighbour_read(0, flips[index], landing);
+                neighbour_read(1, flips[index], landing);
+            end
+            for (int landing = 0; landing <= 4; landing++) begin
+                neighbour_read(2, flips[index], landing);
+            end
+            for (int landing = -2; landing <= 2; landing++) begin
+                neighbour_delivery_read(0, flips[index], landing);
+            end
+            for (int landing = 0; landing <= 1; landing++) begin
+                neighbour_delivery_read(1, flips[index], landing);
+            end
+        end
+
+        // Stalled probe, write in the decode cycle (A + 2) and held cycles
+        for (int landing = 0; landing <= 7; landing++) begin
+            stalled_read(0, landing);
+        end
+        foreach (flips[index]) begin
+            for (int landing = 0; landing <= 7; landing++) begin
+                stalled_read(flips[index], landing);
+            end
+        end
+
+        // No pin is left: every way of every set is a victim
+        for (int set = 0; set < SETS; set++) begin
+            occupy_set(set, 1900, sections);
+        end
+        settle();
+        deliver_all(sections);
+        check_counters();
+    endtask
+
+    // ========================================================================
     // Run selection
     // ========================================================================
 
@@ -2397,19 +2846,20 @@ module bwc_tb;
         end
 
         case (test_name)
-            "workload":   run_workload();
-            "fill_rate":  run_fill_rate();
-            "core_reset": run_core_reset();
-            "lite_reset": run_lite_reset();
-            "errors":     run_errors();
-            "protocol":   run_protocol();
-            "pinned_set": run_pinned_set();
-            "bypass":     run_bypass();
-            "fill_queue": run_fill_queue();
-            "sections":   run_sections();
-            "collisions": run_collisions();
-            "handles":    run_handles();
-            default:      fail($sformatf("unknown test %s", test_name));
+            "workload":     run_workload();
+            "fill_rate":    run_fill_rate();
+            "core_reset":   run_core_reset();
+            "lite_reset":   run_lite_reset();
+            "errors":       run_errors();
+            "protocol":     run_protocol();
+            "pinned_set":   run_pinned_set();
+            "bypass":       run_bypass();
+            "fill_queue":   run_fill_queue();
+            "sections":     run_sections();
+            "collisions":   run_collisions();
+            "handles":      run_handles();
+            "section_read": run_section_read();
+            default:        fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();
     end
