@@ -57,8 +57,14 @@ $(STAMPS)/place: $(PLACE_TCL) $(SHARED_TCL) FORCE
 $(STAMPS)/cts: $(CTS_TCL) $(SHARED_TCL) FORCE
 	$(stamp)
 
+# Extraction after detailed routing read long nets 13 to 41% above the
+# global route's estimate (run 12), so setup is repaired with a margin there
+GRT_SETUP_MARGIN := 40
+
 $(STAMPS)/grt: flow/$(DESIGN)/connect.tcl FORCE
-	$(stamp)
+	@mkdir -p $(dir $@)
+	@(cat $(filter-out FORCE,$^); echo $(GRT_SETUP_MARGIN)) | sha1sum | cmp -s - $@ 2>/dev/null || \
+	  ((cat $(filter-out FORCE,$^); echo $(GRT_SETUP_MARGIN)) | sha1sum > $@)
 
 $(STAMPS)/post_route: flow/$(DESIGN)/post_route.tcl flow/lib/eco.tcl FORCE
 	$(stamp)
@@ -118,7 +124,7 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts
 grt: $(RESULTS)/5_1_grt.odb
 
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt
-	$(ORFS) do-5_1_grt
+	$(ORFS) do-5_1_grt SETUP_SLACK_MARGIN=$(GRT_SETUP_MARGIN)
 
 route: $(RESULTS)/5_route.odb
 

@@ -704,6 +704,20 @@ The fast-corner hold of the macros' inputs needs delay cells on most of the
 1,454 macro inputs (8 x 138 data, 2 x 104 tag and 142 window inputs). The
 channels and the west band leave room for them.
 
+The section-table select registers (section 3.3) launch the longest paths of
+the block, and their inputs have over 300 ps to spare. After the tree is
+built, each of them moves to the earliest leaf net within 30 um whose arrival
+is at least 10 ps earlier than its own, with at most four such registers
+added to a leaf net. The probe's selects go no earlier than 50 ps before the
+mean. The delivery's selects are port registers and go no earlier than
+25 ps before it, inside the 30 ps balancing target above.
+
+Routing and extraction made the long nets of run 12 slower than the global
+route's estimate (13 to 41% more capacitance on nets over 20 um), so the
+repair at global route works to a setup margin of 40 ps. The repair after
+routing keeps slew to 288 ps, 10% below the library's 320 ps, because it sees
+extracted wires; the earlier stages keep it to 250 ps on estimated wires.
+
 9. Timing Budgets
 =================
 

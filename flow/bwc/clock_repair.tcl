@@ -13,6 +13,14 @@ estimate_parasitics -placement
 clock_match_latency lite_clk clk BUFx4_ASAP7_75t_L
 detailed_placement
 
+# Section-table select registers
+# Their inputs have over 300 ps to spare and their outputs start the
+# section-table reads, the longest paths of the block, so they are clocked
+# from earlier leaf nets. The delivery's selects are port registers and stay
+# within 25 ps of the mean.
+clock_advance_registers clk {u_window.head_low* u_window.head_high*} 50.0 30.0
+clock_advance_registers clk {u_deliver.section_read_low* u_deliver.section_read_high*} 25.0 30.0
+
 # Port delays count from the mean register arrival once the tree is built,
 # so the constraints are read again, once: a delay with a reference pin
 # cannot be replaced

@@ -26,6 +26,11 @@ set ::clock_tree_built 1
 read_sdc $::env(POST_ROUTE_SDC)
 set_propagated_clock [all_clocks]
 
+# The earlier stages keep slew to 250 ps on estimated wires. Here the wires
+# are extracted, so 10% below the library's 320 ps is enough, and far fewer
+# nets change.
+set_max_transition 288 [current_design]
+
 foreach corner $::env(CORNERS) {
   set before($corner) [eco_figures $corner $reports/post_route_${corner}_before.rpt]
   utl::report [format "Before repair, %s: WNS %.1f, TNS %.1f, hold %.1f, slew %d, cap %d" $corner \
@@ -73,10 +78,9 @@ if {[env_var_exists_and_non_empty DETAIL_PLACEMENT_ARGS]} {
 }
 eco_place $snapshot {*}$place_args
 
-# About 1,400 nets change here, and routing them around the kept wires
-# stopped three times on scan enable pins without an access point
-# (DRT-1231), so every net is routed again from its new guides.
-set violations [eco_route $snapshot $wires $reports/post_route_drc.rpt all]
+# The changed nets are routed around the kept wires. Should the router stop
+# on a pin without an access point (DRT-1231), every net is routed again.
+set violations [eco_route $snapshot $wires $reports/post_route_drc.rpt]
 eco_release_clocks $held
 
 if {![design_is_routed]} {

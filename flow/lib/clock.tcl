@@ -96,14 +96,18 @@ proc clock_attach_macro_pins {detached} {
   utl::report "Macro clock pins attached: [llength $detached]"
 }
 
-# Mean arrival of a clock at its registers at the slow corner, as the port
-# budgets of the SDC take it (macro clock pins left out). The SDC that the
-# stage reads first is the flow's written copy, which does not load the
-# helper, so it is loaded here.
-proc clock_mean_arrival {clock} {
+# The stage first reads the flow's written SDC, which does not load the
+# sign-off helper that measures clock arrivals
+proc clock_load_helper {} {
   if {[info commands ::mean_clock_arrival] eq ""} {
     source /opt/signoff/sdc.tcl
   }
+}
+
+# Mean arrival of a clock at its registers at the slow corner, as the port
+# budgets of the SDC take it (macro clock pins left out)
+proc clock_mean_arrival {clock} {
+  clock_load_helper
   return [mean_clock_arrival $clock slow]
 }
 
@@ -142,6 +146,77 @@ proc clock_match_latency {clock reference master} {
   }
   utl::report [format "Clock %s: %d buffers at the root, mean arrival %.1f ps against %.1f ps for %s" \
     $clock $count [clock_mean_arrival $clock] $target $reference]
+}
+
+# Registers whose outputs start long paths and whose inputs have slack to
+# spare are moved to the earliest leaf net near them, so that they launch
+# up to offset before the mean arrival. Each leaf net takes at most four of
+# them. Returns the number moved.
+proc clock_advance_registers {clock patterns offset radius} {
+  clock_load_helper
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  lassign [::clock_arrival::measure $clock] name pins means
+  set mean [expr {[dict get $means slow] * 1e12}]
+
+  # Leaf nets with their driver and mean arrival
+  set arrivals [dict create]
+  set moving   {}
+  dict for {pin corners} $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net   [$iterm getNet]
+    set time  [expr {[dict get $corners slow] * 1e12}]
+    dict lappend arrivals [$net getName] $time
+    set inst_name [[$iterm getInst] getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $inst_name]} {
+        lappend moving [list $iterm $time]
+        break
+      }
+    }
+  }
+  set leaves [dict create]
+  dict for {net_name times} $arrivals {
+    set driver ""
+    foreach iterm [[$block findNet $net_name] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+      lassign [$driver getLocation] x y
+      dict set leaves $net_name [list $x $y [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] 0]
+    }
+  }
+
+  set target [expr {$mean - $offset}]
+  set moved  0
+  foreach entry $moving {
+    lassign $entry iterm time
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    set best_time $time
+    dict for {net_name leaf} $leaves {
+      lassign $leaf leaf_x leaf_y leaf_time added
+      if {$added >= 4 || abs($leaf_x - $x) + abs($leaf_y - $y) > $radius * $dbu} {
+        continue
+      }
+      if {$leaf_time < $best_time - 10.0 && $leaf_time >= $target} {
+        set best $net_name
+        set best_time $leaf_time
+      }
+    }
+    if {$best ne ""} {
+      $iterm disconnect
+      $iterm connect [$block findNet $best]
+      dict set leaves $best [lreplace [dict get $leaves $best] 3 3 [expr {[lindex [dict get $leaves $best] 3] + 1}]]
+      incr moved
+    }
+  }
+  estimate_parasitics -placement
+  utl::report [format "Clock %s: %d of %d registers moved to earlier leaf nets, mean %.1f ps, target %.1f ps" \
+    $clock $moved [llength $moving] $mean $target]
+  return $moved
 }
 
 # Port registers clocked more than limit before the mean arrival of their

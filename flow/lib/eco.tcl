@@ -388,20 +388,25 @@ proc eco_touch_budget {before changes previous file share} {
 
 # Every cell that is where and what it was in the snapshot is locked, so that
 # the placer moves only new and resized cells. Their earlier status returns
-# afterwards.
+# afterwards. New and resized cells keep a site clear on each side: placed
+# against a flip-flop, a new cell left its scan enable pin without an access
+# point for the router (DRT-1231).
 proc eco_place {before args} {
-  set old    [dict get $before insts]
-  set status {}
+  set old     [dict get $before insts]
+  set status  {}
+  set changed {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {![dict exists $old $name]} {
-      continue
-    }
     set entry [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if {$entry eq [dict get $old $name]} {
+    if {[dict exists $old $name] && $entry eq [dict get $old $name]} {
       lappend status $inst [$inst getPlacementStatus]
       $inst setPlacementStatus LOCKED
+    } elseif {![[$inst getMaster] isBlock]} {
+      lappend changed $name
     }
+  }
+  if {[llength $changed] > 0} {
+    set_placement_padding -instances [get_cells $changed] -left 1 -right 1
   }
 
   set failed [catch {detailed_placement {*}$args} message]
