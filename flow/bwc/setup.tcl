@@ -4,9 +4,12 @@
 # ============================================================================
 
 # Outline
+# The width was sized from the frozen RTL's scan-inserted area at 52%
+# starting utilization (run 11) and is kept since, as the locked outline.
 set ::bwc(utilization)    0.52
 set ::bwc(aspect)         1.3
 set ::bwc(core_margin)    1.08
+set ::bwc(die_width)      192.10
 
 # Macros
 set ::bwc(data_master)    fakeram_256x128

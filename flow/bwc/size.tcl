@@ -25,19 +25,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Outline at the starting utilization
-set core_area [expr {($cell_area + $macro_area) / $::bwc(utilization)}]
+# Frozen outline and its starting utilization
 set margin    $::bwc(core_margin)
-set aspect    $::bwc(aspect)
-set b         [expr {2.0 * $margin * (1.0 + $aspect)}]
-set c         [expr {4.0 * $margin * $margin - $core_area}]
-set width     [expr {(  $b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-set width     [expr {ceil($width * 10.0) / 10.0}]
-set height    [expr {$width * $aspect}]
+set width     $::bwc(die_width)
+set height    [expr {round($width * $::bwc(aspect) * 100.0) / 100.0}]
+set core_area [expr {($width - 2.0 * $margin) * ($height - 2.0 * $margin)}]
 
 set ::env(DIE_AREA)  [list 0 0 $width $height]
 set ::env(CORE_AREA) [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
 
 utl::report [format "Scan-inserted cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
-utl::report [format "Die %.2f x %.2f um, core area %.0f um2 at %.0f%%" \
-  $width $height $core_area [expr {100.0 * $::bwc(utilization)}]]
+utl::report [format "Die %.2f x %.2f um, core area %.0f um2 at %.1f%%" \
+  $width $height $core_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
