@@ -402,11 +402,11 @@ proc eco_place {before args} {
       lappend status $inst [$inst getPlacementStatus]
       $inst setPlacementStatus LOCKED
     } elseif {![[$inst getMaster] isBlock]} {
-      lappend changed $name
+      lappend changed [sta::find_instance $name]
     }
   }
   if {[llength $changed] > 0} {
-    set_placement_padding -instances [get_cells $changed] -left 1 -right 1
+    set_placement_padding -instances $changed -left 1 -right 1
   }
 
   set failed [catch {detailed_placement {*}$args} message]
