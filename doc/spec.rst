@@ -710,7 +710,13 @@ built, each of them moves to the earliest leaf net within 30 um whose arrival
 is at least 10 ps earlier than its own, with at most four such registers
 added to a leaf net. The probe's selects go no earlier than 50 ps before the
 mean. The delivery's selects are port registers and go no earlier than
-25 ps before it, inside the 30 ps balancing target above.
+25 ps before it, inside the 30 ps balancing target above. A port register
+that the tree clocks more than 30 ps after the mean moves the same way to an
+earlier leaf net, to no earlier than 30 ps before the mean.
+
+Each data, tag and window macro's clock pin is driven by a buffer of its own,
+placed beside the leaf buffer nearest the pin and fed from the same net, so
+that the macro is clocked with the registers around it.
 
 Routing and extraction made the long nets of run 12 slower than the global
 route's estimate (13 to 41% more capacitance on nets over 20 um), so the

@@ -34,6 +34,7 @@ estimate_parasitics -placement
 # so early port registers are delayed to within 30 ps of the mean here.
 set port_registers [port_register_names]
 foreach clock {clk lite_clk} {
+  clock_advance_late_registers $clock $port_registers 30.0 30.0
   clock_delay_early_registers $clock $port_registers 30.0 BUFx2_ASAP7_75t_L
 }
 detailed_placement

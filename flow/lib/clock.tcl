@@ -56,9 +56,11 @@ proc clock_leaf_buffers {net} {
   return $leaves
 }
 
-# Each macro clock pin gets a buffer of its own beside it, driven from the
-# same net as the nearest leaf buffer, so that the macro sees the registers'
-# insertion delay.
+# Each macro clock pin gets a buffer of its own, driven from the same net as
+# the nearest leaf buffer and placed beside that leaf buffer, so that the
+# macro sees the registers' insertion delay. Placed at the macro pin, the
+# buffer hung a long wire on a level-6 net and clocked a data macro 150 ps
+# after its registers (run 13).
 proc clock_attach_macro_pins {detached} {
   set block [ord::get_db_block]
   foreach entry $detached {
@@ -90,7 +92,7 @@ proc clock_attach_macro_pins {detached} {
     [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
     [$buffer findITerm Y] connect $output
     $iterm connect $output
-    $buffer setLocation $x $y
+    $buffer setLocation {*}[$nearest getLocation]
     $buffer setPlacementStatus PLACED
   }
   utl::report "Macro clock pins attached: [llength $detached]"
@@ -148,60 +150,45 @@ proc clock_match_latency {clock reference master} {
     $clock $count [clock_mean_arrival $clock] $target $reference]
 }
 
-# Registers whose outputs start long paths and whose inputs have slack to
-# spare are moved to the earliest leaf net near them, so that they launch
-# up to offset before the mean arrival. Each leaf net takes at most four of
-# them. Returns the number moved.
-proc clock_advance_registers {clock patterns offset radius} {
-  clock_load_helper
-  set block [ord::get_db_block]
-  set dbu   [$block getDbUnitsPerMicron]
-  lassign [::clock_arrival::measure $clock] name pins means
-  set mean [expr {[dict get $means slow] * 1e12}]
-
-  # Leaf nets with their driver and mean arrival
+# Leaf nets of a clock, each with its driver's place, the mean arrival of
+# its registers in ps and a count of registers moved onto it
+proc clock_leaf_nets {pins} {
+  set block    [ord::get_db_block]
   set arrivals [dict create]
-  set moving   {}
   dict for {pin corners} $pins {
-    set iterm [sta::sta_to_db_pin $pin]
-    set net   [$iterm getNet]
-    set time  [expr {[dict get $corners slow] * 1e12}]
-    dict lappend arrivals [$net getName] $time
-    set inst_name [[$iterm getInst] getName]
-    foreach pattern $patterns {
-      if {[string match $pattern $inst_name]} {
-        lappend moving [list $iterm $time]
-        break
-      }
-    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict lappend arrivals [$net getName] [expr {[dict get $corners slow] * 1e12}]
   }
   set leaves [dict create]
   dict for {net_name times} $arrivals {
-    set driver ""
     foreach iterm [[$block findNet $net_name] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
+      set driver [$iterm getInst]
+      if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
+        lassign [$driver getLocation] x y
+        dict set leaves $net_name [list $x $y [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] 0]
       }
     }
-    if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
-      lassign [$driver getLocation] x y
-      dict set leaves $net_name [list $x $y [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] 0]
-    }
   }
+  return $leaves
+}
 
-  set target [expr {$mean - $offset}]
-  set moved  0
+# Each register clock pin of the list {iterm arrival} moves to the earliest
+# leaf net within radius that is at least 10 ps earlier than the pin and no
+# earlier than target. A leaf net takes at most four moved pins. Returns the
+# number moved.
+proc clock_move_to_earlier_leaves {moving leaves target radius} {
+  set block [ord::get_db_block]
+  set reach [expr {$radius * [$block getDbUnitsPerMicron]}]
+  set moved 0
   foreach entry $moving {
     lassign $entry iterm time
     lassign [[$iterm getInst] getLocation] x y
     set best ""
-    set best_time $time
+    set best_time [expr {$time - 10.0}]
     dict for {net_name leaf} $leaves {
       lassign $leaf leaf_x leaf_y leaf_time added
-      if {$added >= 4 || abs($leaf_x - $x) + abs($leaf_y - $y) > $radius * $dbu} {
-        continue
-      }
-      if {$leaf_time < $best_time - 10.0 && $leaf_time >= $target} {
+      if {$added < 4 && abs($leaf_x - $x) + abs($leaf_y - $y) <= $reach
+          && $leaf_time < $best_time && $leaf_time >= $target} {
         set best $net_name
         set best_time $leaf_time
       }
@@ -213,9 +200,50 @@ proc clock_advance_registers {clock patterns offset radius} {
       incr moved
     }
   }
+  return $moved
+}
+
+# Registers whose outputs start long paths and whose inputs have slack to
+# spare launch up to offset before the mean arrival
+proc clock_advance_registers {clock patterns offset radius} {
+  clock_load_helper
+  lassign [::clock_arrival::measure $clock] name pins means
+  set mean   [expr {[dict get $means slow] * 1e12}]
+  set moving {}
+  dict for {pin corners} $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    foreach pattern $patterns {
+      if {[string match $pattern [[$iterm getInst] getName]]} {
+        lappend moving [list $iterm [expr {[dict get $corners slow] * 1e12}]]
+        break
+      }
+    }
+  }
+  set moved [clock_move_to_earlier_leaves $moving [clock_leaf_nets $pins] [expr {$mean - $offset}] $radius]
   estimate_parasitics -placement
-  utl::report [format "Clock %s: %d of %d registers moved to earlier leaf nets, mean %.1f ps, target %.1f ps" \
-    $clock $moved [llength $moving] $mean $target]
+  utl::report [format "Clock %s: %d of %d registers moved to earlier leaf nets, mean %.1f ps, earliest %.1f ps" \
+    $clock $moved [llength $moving] $mean [expr {$mean - $offset}]]
+  return $moved
+}
+
+# Port registers clocked more than limit after the mean arrival move to
+# earlier leaf nets near them, to no earlier than limit before the mean
+proc clock_advance_late_registers {clock registers limit radius} {
+  clock_load_helper
+  lassign [::clock_arrival::measure $clock] name pins means
+  set mean   [expr {[dict get $means slow] * 1e12}]
+  set moving {}
+  dict for {pin corners} $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    set time  [expr {[dict get $corners slow] * 1e12}]
+    if {[dict exists $registers [[$iterm getInst] getName]] && $time > $mean + $limit} {
+      lappend moving [list $iterm $time]
+    }
+  }
+  set moved [clock_move_to_earlier_leaves $moving [clock_leaf_nets $pins] [expr {$mean - $limit}] $radius]
+  estimate_parasitics -placement
+  utl::report [format "Clock %s: %d of %d late port registers moved to earlier leaf nets, mean %.1f ps" \
+    $clock $moved [llength $moving] $mean]
   return $moved
 }
 
