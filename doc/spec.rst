@@ -715,8 +715,10 @@ that the tree clocks more than 30 ps after the mean moves the same way to an
 earlier leaf net, to no earlier than 30 ps before the mean.
 
 Each data, tag and window macro's clock pin is driven by a buffer of its own,
-placed beside the leaf buffer nearest the pin and fed from the same net, so
-that the macro is clocked with the registers around it.
+placed beside the leaf buffer nearest the pin and fed from the same net. A
+macro still clocked more than 20 ps after the registers' mean has its buffer
+moved up the tree one level at a time, beside the driver of its input net,
+because the wire from the buffer to the macro pin can be long.
 
 Routing and extraction made the long nets of run 12 slower than the global
 route's estimate (13 to 41% more capacitance on nets over 20 um), so the

@@ -98,6 +98,57 @@ proc clock_attach_macro_pins {detached} {
   utl::report "Macro clock pins attached: [llength $detached]"
 }
 
+# A macro clocked more than limit after the registers' mean has its buffer
+# moved one tree level up, beside the driver of its input net, round by
+# round. The long wire from the buffer to a far macro pin made a data macro
+# 146 ps late and left its inputs 126 ps short of hold at FF (run 13).
+proc clock_balance_macro_pins {clock limit} {
+  set block [ord::get_db_block]
+  set mean  [clock_mean_arrival $clock]
+  for {set round 1} {$round <= 4} {incr round} {
+    set moved 0
+    set worst 0.0
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf_macro_* [$inst getName]]} {
+        continue
+      }
+      set arrival -1e9
+      foreach load [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          set time [get_property [sta::find_pin [$load getName]] arrival_max_rise]
+          if {$time ne "" && $time ne "INF"} {
+            set arrival [expr {max($arrival, $time)}]
+          }
+        }
+      }
+      set worst [expr {max($worst, $arrival - $mean)}]
+      if {$arrival - $mean <= $limit} {
+        continue
+      }
+      set driver ""
+      foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || [[$driver findITerm A] getNet] eq "NULL"} {
+        continue
+      }
+      set input [$inst findITerm A]
+      $input disconnect
+      $input connect [[$driver findITerm A] getNet]
+      $inst setLocation {*}[$driver getLocation]
+      incr moved
+    }
+    utl::report [format "Clock %s round %d: macro clock pins up to %.1f ps after the mean %.1f ps, %d buffers moved up" \
+      $clock $round $worst $mean $moved]
+    if {$moved == 0} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+}
+
 # The stage first reads the flow's written SDC, which does not load the
 # sign-off helper that measures clock arrivals
 proc clock_load_helper {} {
