@@ -716,9 +716,12 @@ earlier leaf net, to no earlier than 30 ps before the mean.
 
 Each data, tag and window macro's clock pin is driven by a buffer of its own,
 placed beside the leaf buffer nearest the pin and fed from the same net. A
-macro still clocked more than 20 ps after the registers' mean has its buffer
+macro still clocked more than 60 ps after the registers' mean has its buffer
 moved up the tree one level at a time, beside the driver of its input net,
-because the wire from the buffer to the macro pin can be long.
+because the wire from the buffer to the macro pin can be long. A late macro
+clock costs hold at the macro's inputs and gives setup to them. Moved to
+within 20 ps of the mean, the window macro's read enable missed setup by
+53 ps after the tree's repair (run 13), so the macros keep up to 60 ps.
 
 Routing and extraction made the long nets of run 12 slower than the global
 route's estimate (13 to 41% more capacitance on nets over 20 um), so the

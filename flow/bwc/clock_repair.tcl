@@ -10,7 +10,7 @@ source $::env(FLOW_LIB_DIR)/ports.tcl
 clock_attach_macro_pins $::bwc_macro_clocks
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-clock_balance_macro_pins clk 20.0
+clock_balance_macro_pins clk 60.0
 clock_match_latency lite_clk clk BUFx4_ASAP7_75t_L
 detailed_placement
 
