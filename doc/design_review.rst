@@ -195,6 +195,12 @@ with core resets, back-to-back requests, stalled heads and retries), kept
 outside the repository. It did not run synthesis, timing or a formal
 equivalence check. Its findings are listed in the following table.
 
+The protocol models were run again on the changed design (``make model``):
+both pass with the same state counts as before (124,464 and 2,253,654), and
+all eight counterexample cases still fail as stored. The models read the
+section table in one step and hold no decode stage, so they say nothing
+about the change itself, which the bench run ``section_read`` covers.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 40 8 32 15

@@ -548,6 +548,10 @@ Core                     189.92 x        die less 1.08 um on each side, the
                          247.32 um       top edge on the row grid
 =======================  ==============  ======================================
 
+The section-table selects (section 3.3) added 192 flip-flops after the
+freeze, for 12,823 um2 of scan-inserted cells. The flow keeps the locked
+outline, which then starts at 52.1% utilization.
+
 8.2 Regions
 -----------
 

@@ -27,6 +27,7 @@ Run  What                    Stage        WNS (ps)   TNS (ps)      Hold    Overf
 10   run 08, tree and route  global rte   -17        -118          +14.2   0          n/a    15,159     10_clock_tree_global_route.rst
 11   RTL freeze, sign-off    GDS          -105       -326          +3.7    0          4      15,159     11_full_signoff.rst
 12   gap, grid, repair       repaired     -82        -299          +5.6    0          0      n/a        12_second_route.rst
+13   selects early, tree     global rte   +12        0             +11.9   0          n/a    n/a        13_select_registers.rst
 ===  ======================  ===========  =========  ============  ======  =========  =====  =========  ===================================
 
 Hold, global route overflow and DRC are judged from the clock tree, the
@@ -35,7 +36,11 @@ global route and the detailed route on.
 2. RTL freeze
 =============
 
-The RTL is frozen at commit 9723440, the RTL of runs 08 to 11. Its
+The RTL was frozen at commit 9723440, the RTL of runs 08 to 12. Its
 scan-inserted cell area is 12,758 um2, with 11,674 um2 of macros, and at 52%
 starting utilization and 1.3 high by 1 wide the die is 192.10 um wide and
 249.73 um high (47,973 um2), with a core of 189.92 by 247.32 um (run 11).
+That outline is locked. Commit 3deabb5 changed the RTL for the timing of
+the section-table reads (192 flip-flops more, 12,823 um2 scan-inserted), and
+the flow keeps the locked outline, now at 52.1% starting utilization
+(run 13).

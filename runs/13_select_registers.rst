@@ -1,0 +1,91 @@
+===============================================================
+Run 13: Section-table selects a cycle ahead, and the macro tree
+===============================================================
+
+1. Run
+======
+
+The RTL of commit 3deabb5 decodes the one-hot selects of both section-table
+reads a cycle ahead and registers them beside the handle (192 flip-flops).
+It went from synthesis with the flow of the commits named below, on 8
+threads (``make final``). The run was stopped and restarted five times, each
+time at the stage that a fix changed:
+
+====  ==========  ==========================================================
+Try   Restart at  Cause and fix
+====  ==========  ==========================================================
+a     synthesis   The tree step stopped: the lite_clk matching called the
+                  sign-off SDC helper before any SDC had loaded it (1e2b279).
+b     tree        The global route met setup by 0.3 ps on the probe read,
+                  launched 55 ps after its capture clock. The detailed
+                  route was stopped after 8 minutes. The select registers
+                  now move to earlier leaf nets, the global route repairs
+                  to a 40 ps margin, and the repair after routing works to
+                  288 ps of slew on the changed nets alone (9bead5c).
+c     floorplan   The floorplan had sized the die from the larger cell area
+                  to 48,073 um2, outside the locked goal. The width is now
+                  kept at 192.10 um (0aa5366).
+d     tree        Every macro was clocked 20 to 146 ps after the registers'
+                  mean, the inputs of the data macro of slice 2 missed hold
+                  by 126 ps at FF, and the hold repair gave up after about
+                  19,000 buffers (RSZ-0064). One port register was 98.4 ps
+                  late. Macro buffers now move up the tree while more than
+                  20 ps late, and late port registers move to earlier leaf
+                  nets (583a0e1, e61e2d8).
+e     tree        With the macros within 20 ps of the mean, the repair
+                  stopped at -53.1 ps on the window macro's read enable. The
+                  macros now keep up to 60 ps (058e8a7).
+====  ==========  ==========================================================
+
+Try b also showed where run 12's extra hold buffers came from: the tree of
+try b needed 18,735 of them (run 12: 8,959), and tries d and e the same
+again, because every macro clock arrived late.
+
+2. Results by stage
+===================
+
+Synthesis gave 88,312 cells with 16,389 flip-flops (run 12: 88,232 and
+16,197), and a scan-inserted cell area of 12,823 um2 (12,758). The die stays
+192.10 by 249.73 um, at 52.1% starting utilization. Placement (tries c to
+f) met setup at SS with 9.55 ps to spare (run 12: -109.5 ps), with 98,766
+placed instances (+1.3% on the plan of 97,500).
+
+The tree step of try f inserted 18,342 hold buffers. Their first loads
+other than hold buffers are 8,583 logic inputs, 3,806 scan inputs, 1,187
+flip-flop D inputs and 1,056 macro inputs, much as in try b before the macro
+fix (8,593, 3,867, 1,394 and 1,086), so the late macro clocks were not the
+main cause of the rise over run 12's 8,959; the cause is still open. The
+figures of each stage of try f are listed in the following table (SS,
+estimated wires, ps).
+
+=====================  ==========  ==========  =========  ===============================
+Stage                  WNS         TNS         Hold       Other
+=====================  ==========  ==========  =========  ===============================
+Placement              +9.55       0           n/a        98,766 placed instances
+Clock tree             -43.3       n/a         +14.5      18,342 hold buffers
+Global route           +12.1       0           +11.9      overflow 0, 901 hold buffers
+=====================  ==========  ==========  =========  ===============================
+
+The tree step's setup repair stopped at -43.3 ps on the enable of a clock
+gate of the fill unit's skid buffer, which ``m_axi_rvalid`` drives from the
+north edge. The gate's clock pin sits high in the tree, about 125 ps before
+the mean from which the port budget counts. The global route's repair, with
+its 40 ps margin, brought the block to +12.1 ps (647 endpoints within the
+margin at the start, 96 at the end; 135 cells resized, 91 buffers added).
+The probe read no longer leads: its worst path at global route is no worse
+than the 12.1 ps of the block.
+
+The tree steps moved the probe's select registers (22 of 96) and the
+delivery's (52 of 96) to earlier leaf nets, and one late port register.
+Macro clock buffers moved up by 4, 2, 1 and 2 in four rounds, the latest
+macro then 62.9 ps after the mean before the last round. The project's
+skew check read the port registers at -29.2 to +29.4 ps from the mean and
+``lite_clk`` at 379.2 ps of insertion, both on estimated wires.
+
+3. Not run
+==========
+
+The detailed route of try f was running when this record was written. The
+repair after routing, fill, final report, GDS, the project's checks on the
+final database and the sign-off run were not run on this RTL. The ECO rounds
+were not run.

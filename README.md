@@ -25,37 +25,39 @@ drives, with the leaf buffers marked in orange. Signal wires are not drawn.
 
 The design is **not signed off**. Only a `SIGNOFF PASS` of the `signoff`
 command at every level counts as sign-off. The block is one flat level, so
-its sign-off timing is the flat timing. The RTL is frozen at commit 9723440
-(die 192.10 by 249.73 um, 47,973 um2).
+its sign-off timing is the flat timing.
 
-The last full sign-off run (run 11) gave `SIGNOFF FAIL` with 7 of 28 checks
-failed: setup (-105.0 ps), slew (376 pins), port buffers (4 scan outputs),
-port-register skew (55.0 ps against 52.5 ps), 4 router markers between
-stacked data macros, and static IR drop (4.67%), besides two configuration
-gaps since closed. Run 12 rebuilt the layout with the fixes for each
-class: a 2.16 um gap between stacked data macros, a denser grid with straps
-of their own over the tag and window macros, a buffer on every scan output,
-delay buffers for early port registers, and a repair stage on the routed
-database with extracted parasitics. Its detailed route ended with no marker,
-its port registers lie within 27.2 ps of the mean on estimated wires (40.9 ps
-before), and its routed database missed setup by 116.8 ps before the repair.
-The repair reached -2.2 ps on its own estimates, but routing its changes
-around the kept wires stopped three times on scan enable pins without an
-access point (DRT-1231). The stage now routes every net again. That run
-ended with no marker, and its extraction read setup -81.5 ps, hold +5.6 ps
-and 252 slew misses at SS, so the repair after routing does not close setup
-or slew on this block. The final steps were still running when this was
-written. Run 12 has not been through sign-off, so every miss of run 11
-still stands in `signoff/pending` with its figure. See
-[runs/12_second_route.rst](runs/12_second_route.rst).
+The last sign-off run read run 12's final database (flow of commits 8f08d52
+to 842b020, RTL 9723440) and gave `SIGNOFF FAIL`. Port buffers, port-register
+skew (33.1 ps), routing (no marker) and static IR drop (2.31% VDD, 2.78% VSS)
+passed there for the first time. Setup missed by 81.5 ps at SS on the
+section-table read, 17 pins exceeded the 320 ps slew limit, and one
+register's clock pin read 65.1 ps of slew at TT against 60 ps. See
+[runs/12_second_route.rst](runs/12_second_route.rst), section 7.
+
+The RTL has changed since (commit 3deabb5): both section-table reads now
+start from one-hot selects registered a cycle ahead, which removes the
+decoder from the read paths. The change has its own bench run
+(`section_read`), a review entry in the design review and a rerun of the
+protocol models. Run 13 takes it through the flow: placement now meets setup
+(+9.55 ps, run 12: -109.5 ps). On the way the run showed that the tree
+clocked every SRAM 20 to 146 ps after its registers, which left data macro
+inputs 126 ps short of hold at FF and doubled the hold buffers. Macro clock
+buffers now move up the tree while a macro is more than 60 ps late, late
+port registers move to earlier leaf nets, and the select registers launch
+from earlier leaf nets. With these, run 13's global route met setup at SS
+with 12.1 ps to spare after a repair to a 40 ps margin, hold by 11.9 ps, with
+no overflow. Its detailed route was running when this was written, so run
+13 has no routed or sign-off figures yet. See
+[runs/13_select_registers.rst](runs/13_select_registers.rst).
 
 The measured results are compared with the targets in the following table.
 Figures marked CI come from `make ci` on a clean clone of commit 5a09d5a,
-with an empty HOME (RTL as of commit 9723440). Figures marked run 11 come from
-the full sign-off run on the flow of commit 707e29f, and those marked run 12
-from the flow's own reports and the project's scripts on the flow of commit
-d6a7d7d, except the figures after the post-route repair, which used the
-repair stage of commit 842b020. Run records are in [runs/](runs/README.rst).
+with an empty HOME (RTL as of commit 9723440). Figures marked run 12
+sign-off come from the sign-off run on run 12's final database described
+above, and those marked run 13 from the flow's reports and the project's
+scripts on RTL 3deabb5 with the flow of commit 058e8a7. Run records are in
+[runs/](runs/README.rst).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -65,24 +67,23 @@ repair stage of commit 842b020. Run records are in [runs/](runs/README.rst).
 | Mutants caught, all modules | at least 26 of 30 | 28 of 30 | signoff mutants, CI |
 | Mutants caught, control logic | at least 14 of 20 | 20 of 20 | signoff mutants, CI |
 | Line and branch coverage | at least 90% each | 99.9% lines, 98.2% branches | signoff coverage, CI |
-| Placed worst setup slack (SS, OCV, ideal clocks) | no worse than -52.5 ps | -109.5 ps (run 08: -52.2 ps) | run 12 |
-| Starting utilization | 52% | 52.5% | floorplan check, CI |
-| Outline | 1.3 high by 1 wide | 249.73 um high by 192.10 um wide | floorplan check, CI |
-| Placed instances | 97,500 within 10% (plan corrected at L = 16; 51,000 was an estimate) | 98,994 (+1.5%) | run 12, `make check-targets` |
-| SLVT share | at most 15% in the base, 28% cap | 0% | run 12 |
-| Port registers from the mean clock arrival, estimated wires | within 50.8 ps | 27.2 ps | run 12, `make check-skew` |
-| Setup and hold after global route (SS and FF, estimated wires) | met | setup -29.3 ps (1 endpoint), hold +13.6 ps | run 12 |
-| Global route overflow | 0 | 0 | run 12 |
+| Placed worst setup slack (SS, OCV, ideal clocks) | no worse than -52.5 ps | +9.55 ps (run 12: -109.5 ps) | run 13 |
+| Starting utilization | 52% | 52.1% (outline kept at the locked 192.10 by 249.73 um) | run 13 |
+| Outline | 1.3 high by 1 wide, 47,950 to 48,000 um2 | 249.73 um high by 192.10 um wide, 47,973 um2 | run 13 |
+| Placed instances | 97,500 within 10% (plan corrected at L = 16; 51,000 was an estimate) | 98,766 (+1.3%) | run 13, `make check-targets` |
+| SLVT share | at most 15% in the base, 28% cap | 0% | run 13 |
+| Port registers from the mean clock arrival, estimated wires | within 50.8 ps | 29.4 ps | run 13, tree step |
+| lite_clk insertion, estimated wires | at most 420 ps | 379.2 ps (run 12: 425.3 ps) | run 13, tree step |
 | Scan chains | 16, each in one clock domain, shifting | 16 chains shift (15 of 1,074, one of 87), placed and final netlists | scan check, CI and run 11 |
-| Setup and hold at SS and FF, both modes, extracted | met at 952.32 MHz | setup -105.0 ps (15 endpoints), hold +3.7 ps | signoff, run 11 |
-| Setup at SS, routed and extracted | met | -116.8 ps before the post-route repair, -81.5 ps after (TNS -299.3 ps, 252 slew misses) | run 12 |
-| Setup at the ECO period, global route, estimated wires | cells on failing paths well under 4% | -62.0 ps at 1017.3 ps, 175 endpoints, 696 cells (0.61%) | run 12, `make check-eco-margin` |
-| Port registers from the mean clock arrival, extracted | within 52.5 ps | 55.0 ps | signoff, run 11 |
-| Slew limit | met | 376 pins over at SS | signoff, run 11 |
-| Static IR drop | at most 3% per rail | 4.41% VDD, 4.67% VSS | signoff, run 11 |
-| DRC and LVS | no class beyond a stock block's | pass (router: 4 M4 spacing markers) | signoff, run 11 |
-| Detailed route markers | 0 | 0, in 8 iterations (run 11: 4 in 64) | run 12 |
-| Power, func workload | reported | 103.6 mW | signoff, run 11 |
+| Setup at SS, both modes, extracted | met at 952.32 MHz | -81.5 ps (13 endpoints, TNS -299.3 ps) | run 12 sign-off |
+| Hold at SS and FF, both modes, extracted | met | +5.6 ps | run 12 sign-off |
+| Setup at the ECO period, routed base, extracted | cells on failing paths well under 4% | -114.3 ps at 1017.25 ps, 116 endpoints, 505 cells (0.44%) | run 12, `make check-eco-margin` |
+| Port registers from the mean clock arrival, extracted | within 52.5 ps | 33.1 ps | run 12 sign-off |
+| Slew limit | met | 17 pins over 320 ps at SS, worst 353.7 ps | run 12 sign-off |
+| Clock-pin slew at TT | at most 60 ps | 65.1 ps on one register | run 12 sign-off |
+| Static IR drop | at most 3% per rail | 2.31% VDD, 2.78% VSS | run 12 sign-off |
+| DRC, LVS and routing | no class beyond a stock block's, no marker | pass | run 12 sign-off |
+| Power, func workload | reported | 103.6 mW | run 12 sign-off |
 | Timing ECO to 983.04 MHz | within 28% SLVT and 4% of instances | scripts written, no round run | open |
 
 The open items and their figures are listed in `signoff/pending`. The
@@ -104,7 +105,7 @@ The project needs these tools on the machine, and CI stops if one is missing:
 | Command | What it does |
 |---|---|
 | `make ci` | the CI checks: the front sign-off checks, the four-state reset check, the flow to placement and its checks, and the early sign-off run (`.ci/run` calls it) |
-| `make bench` | builds the testbench with Verilator and runs its twelve runs |
+| `make bench` | builds the testbench with Verilator and runs its thirteen runs |
 | `make xcheck` | four-state Icarus simulation: no control output unknown after reset |
 | `make model` | the two Murphi protocol models and their counterexample cases |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stage by stage, each restarting when the content of its inputs changes |
