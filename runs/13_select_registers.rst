@@ -88,4 +88,8 @@ skew check read the port registers at -29.2 to +29.4 ps from the mean and
 The detailed route of try f was running when this record was written. The
 repair after routing, fill, final report, GDS, the project's checks on the
 final database and the sign-off run were not run on this RTL. The ECO rounds
-were not run.
+were not run. The changed repair stage after routing (slew to 288 ps, new
+cells padded, changed nets routed alone) was tried only on the flow's small
+``gcd`` design outside the repository, with a hold-breaking constraint: 35
+changed nets routed around the kept wires to 0 markers in four router
+iterations, and fast-corner hold went from -14.6 to +0.3 ps.
