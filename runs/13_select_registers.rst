@@ -75,6 +75,26 @@ margin at the start, 96 at the end; 135 cells resized, 91 buffers added).
 The probe read no longer leads: its worst path at global route is no worse
 than the 12.1 ps of the block.
 
+The register clock arrivals of try f's tree (SS, estimated wires, mean
+384.0 ps), grouped by unit, are listed below. They come from a script run on
+the tree's database outside the repository. The fill unit and the slices'
+fill buffers are clocked 10 to 26 ps before the mean on average, and the
+section and line tables and the fetch unit 8 to 19 ps after it::
+
+    unit                     registers   mean     range
+    g_slice (slice data)          1024   377.7   337.1 to 417.6
+    g_slice fill buffers          4096   374.3   313.1 to 416.3
+    u_csr                          199   383.7   372.6 to 413.5
+    u_deliver                      237   395.3   377.1 to 412.0
+    u_fetch                        400   400.2   377.8 to 412.1
+    u_fill                        1753   358.2   335.1 to 414.2
+    u_fill, gated skid and slots  1044   362.4   346.0 to 395.9
+    u_lines                       2112   391.7   372.5 to 452.9
+    u_out                         1038   389.8   356.9 to 406.1
+    u_probe                        157   394.7   377.3 to 409.7
+    u_sections                    4096   403.3   384.4 to 425.7
+    u_window                       144   394.6   383.0 to 409.7
+
 The tree steps moved the probe's select registers (22 of 96) and the
 delivery's (52 of 96) to earlier leaf nets, and one late port register.
 Macro clock buffers moved up by 4, 2, 1 and 2 in four rounds, the latest
