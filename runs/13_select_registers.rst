@@ -102,14 +102,34 @@ macro then 62.9 ps after the mean before the last round. The project's
 skew check read the port registers at -29.2 to +29.4 ps from the mean and
 ``lite_clk`` at 379.2 ps of insertion, both on estimated wires.
 
-3. Not run
+3. Routing and repair
+=====================
+
+The detailed route of try f converged in 9 iterations and 1 h 43 min
+(54,794, 14,748, 13,402, 749, 81, 16, 4, 4 and 0 violations). Extracted, it
+missed setup on 4 endpoints, worst again the probe read into
+``u_probe.decide_section[0]``, although the global route had met it. The
+repair after routing then routed its 1,146 changed nets around the kept
+wires with no DRT-1231 stop and no marker. Its own extraction read the
+following (slew counted against 288 ps)::
+
+    corner figure        before      after
+    slow   wns            -84.8      -36.1
+    slow   tns           -242.4      -75.6
+    slow   hold            19.6       22.2
+    slow   slew            55.0        2.0
+    fast   hold             3.6       13.1
+    fast   slew            32.0        2.0
+    all    route_drc          -          0
+
+So the select registers and the margin at global route did not protect the
+probe read from extraction: the path still loses about 95 ps between the
+global route and the extracted route, as in run 12. Fill, final report and
+GDS followed.
+
+4. Not run
 ==========
 
-The detailed route of try f was running when this record was written. The
-repair after routing, fill, final report, GDS, the project's checks on the
-final database and the sign-off run were not run on this RTL. The ECO rounds
-were not run. The changed repair stage after routing (slew to 288 ps, new
-cells padded, changed nets routed alone) was tried only on the flow's small
-``gcd`` design outside the repository, with a hold-breaking constraint: 35
-changed nets routed around the kept wires to 0 markers in four router
-iterations, and fast-corner hold went from -14.6 to +0.3 ps.
+The sign-off run, the project's checks on the final database, the ECO-period
+margin and the views were not run on this database, for lack of time in the
+session. The ECO rounds were not run.

@@ -47,8 +47,11 @@ buffers now move up the tree while a macro is more than 60 ps late, late
 port registers move to earlier leaf nets, and the select registers launch
 from earlier leaf nets. With these, run 13's global route met setup at SS
 with 12.1 ps to spare after a repair to a 40 ps margin, hold by 11.9 ps, with
-no overflow. Its detailed route was running when this was written, so run
-13 has no routed or sign-off figures yet. See
+no overflow. Extracted after the detailed route, the probe read still
+missed by 84.8 ps, and the repair after routing, which now routes its
+changes around the kept wires, left -36.1 ps (TNS -75.6 ps), hold +22.2 ps
+SS and +13.1 ps FF, with no marker. Run 13 has not been through sign-off.
+See
 [runs/13_select_registers.rst](runs/13_select_registers.rst).
 
 The measured results are compared with the targets in the following table.
@@ -75,7 +78,7 @@ scripts on RTL 3deabb5 with the flow of commit 058e8a7. Run records are in
 | Port registers from the mean clock arrival, estimated wires | within 50.8 ps | 29.4 ps | run 13, tree step |
 | lite_clk insertion, estimated wires | at most 420 ps | 379.2 ps (run 12: 425.3 ps) | run 13, tree step |
 | Scan chains | 16, each in one clock domain, shifting | 16 chains shift (15 of 1,074, one of 87), placed and final netlists | scan check, CI and run 11 |
-| Setup at SS, both modes, extracted | met at 952.32 MHz | -81.5 ps (13 endpoints, TNS -299.3 ps) | run 12 sign-off |
+| Setup at SS, both modes, extracted | met at 952.32 MHz | -81.5 ps (13 endpoints, TNS -299.3 ps); run 13 after repair, flow's extraction: -36.1 ps (TNS -75.6 ps) | run 12 sign-off, run 13 |
 | Hold at SS and FF, both modes, extracted | met | +5.6 ps | run 12 sign-off |
 | Setup at the ECO period, routed base, extracted | cells on failing paths well under 4% | -114.3 ps at 1017.25 ps, 116 endpoints, 505 cells (0.44%) | run 12, `make check-eco-margin` |
 | Port registers from the mean clock arrival, extracted | within 52.5 ps | 33.1 ps | run 12 sign-off |
