@@ -127,9 +127,18 @@ probe read from extraction: the path still loses about 95 ps between the
 global route and the extracted route, as in run 12. Fill, final report and
 GDS followed.
 
+The final database was also timed at the ECO period (1017.25 ps) with its
+own OpenRCX extraction (``make check-eco-margin``)::
+
+    check  corner   WNS (ps)     TNS (ps)    failing
+    setup  slow        -68.8       -688.2         61
+    hold   slow         22.2          0.0          0
+    hold   fast         13.1          0.0          0
+    eco margin: 420 distinct cells on the 61 failing setup paths at slow, 0.36% of 115193 placed cells
+
 4. Not run
 ==========
 
-The sign-off run, the project's checks on the final database, the ECO-period
-margin and the views were not run on this database, for lack of time in the
+The sign-off run, the project's other checks on the final database and the
+views were not run on this database, for lack of time in the
 session. The ECO rounds were not run.

@@ -80,7 +80,7 @@ scripts on RTL 3deabb5 with the flow of commit 058e8a7. Run records are in
 | Scan chains | 16, each in one clock domain, shifting | 16 chains shift (15 of 1,074, one of 87), placed and final netlists | scan check, CI and run 11 |
 | Setup at SS, both modes, extracted | met at 952.32 MHz | -81.5 ps (13 endpoints, TNS -299.3 ps); run 13 after repair, flow's extraction: -36.1 ps (TNS -75.6 ps) | run 12 sign-off, run 13 |
 | Hold at SS and FF, both modes, extracted | met | +5.6 ps | run 12 sign-off |
-| Setup at the ECO period, routed base, extracted | cells on failing paths well under 4% | -114.3 ps at 1017.25 ps, 116 endpoints, 505 cells (0.44%) | run 12, `make check-eco-margin` |
+| Setup at the ECO period, routed base, extracted | cells on failing paths well under 4% | -68.8 ps at 1017.25 ps, 61 endpoints, 420 cells (0.36%); run 12: -114.3 ps, 505 cells | run 13, `make check-eco-margin` |
 | Port registers from the mean clock arrival, extracted | within 52.5 ps | 33.1 ps | run 12 sign-off |
 | Slew limit | met | 17 pins over 320 ps at SS, worst 353.7 ps | run 12 sign-off |
 | Clock-pin slew at TT | at most 60 ps | 65.1 ps on one register | run 12 sign-off |
