@@ -142,3 +142,31 @@ own OpenRCX extraction (``make check-eco-margin``)::
 The sign-off run, the project's other checks on the final database and the
 views were not run on this database, for lack of time in the
 session. The ECO rounds were not run.
+
+5. Sign-off run
+===============
+
+The final database of try f went through ``signoff run signoff/bwc.toml -j
+12`` (not recorded) after this record was first written. Its verdict::
+
+    SIGNOFF FAIL bwc (not signed off): 19 passed; failed: design, gatesim,
+    equiv, rtl, power, ir, record; open: slack, clocks, electrical
+
+The equivalence and RTL checks found one register whose next state differs
+from the synthesized netlist and the RTL, ``u_fill.burst_done``. It is the
+late port register that the tree step moved to an earlier leaf net, and
+that leaf net lies under a clock gate, so the register lost its function.
+Every gate-level bench run then fails (13 of 26 items), and the power and
+IR checks could not run their workload. The step now moves a register only
+to a leaf net under the same clock gate as its own; on try d's tree that
+leaves ``u_fill.burst_done`` 98.4 ps late, because no ungated leaf within
+30 um is earlier. The design check failed because the bench now has 13
+runs, one more than the 12 that the limits allow.
+
+The other figures: setup -36.1 ps on 4 of 34,225 endpoints (the probe read
+from ``u_window.head_low[24]``), hold +13.1 ps, 1 pin over the 320 ps slew
+limit (326 ps at ``place18006/A``), clock-pin slew 126.0 ps at TT on
+``u_lines.pins[798]`` (2 pins over 60 ps, cause not examined), DRC, LVS,
+routing, structure, crossings, bench, coverage and mutants passed, and the
+die area stays 47,973 um2. The database of try f is therefore not a
+candidate for sign-off; it must be rebuilt from the tree.

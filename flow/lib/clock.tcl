@@ -201,8 +201,35 @@ proc clock_match_latency {clock reference master} {
     $clock $count [clock_mean_arrival $clock] $target $reference]
 }
 
+# The clock gate or port above a clock net, through buffers and inverters.
+# A register may move only to a leaf net under the same gate: moved under
+# another gate, u_fill.burst_done lost its function (equivalence, run 13).
+proc clock_gate_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return port
+    }
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(BUF|CKINV|INV|HB)} $master]} {
+      return [$driver getName]
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return [$driver getName]
+    }
+    set net [$input getNet]
+  }
+  error "clock: no clock gate or port above [$net getName]"
+}
+
 # Leaf nets of a clock, each with its driver's place, the mean arrival of
-# its registers in ps and a count of registers moved onto it
+# its registers in ps, a count of registers moved onto it and its clock gate
 proc clock_leaf_nets {pins} {
   set block    [ord::get_db_block]
   set arrivals [dict create]
@@ -216,7 +243,8 @@ proc clock_leaf_nets {pins} {
       set driver [$iterm getInst]
       if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
         lassign [$driver getLocation] x y
-        dict set leaves $net_name [list $x $y [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] 0]
+        dict set leaves $net_name [list $x $y [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] 0 \
+          [clock_gate_root [$block findNet $net_name]]]
       }
     }
   }
@@ -234,11 +262,12 @@ proc clock_move_to_earlier_leaves {moving leaves target radius} {
   foreach entry $moving {
     lassign $entry iterm time
     lassign [[$iterm getInst] getLocation] x y
+    set gate [clock_gate_root [$iterm getNet]]
     set best ""
     set best_time [expr {$time - 10.0}]
     dict for {net_name leaf} $leaves {
-      lassign $leaf leaf_x leaf_y leaf_time added
-      if {$added < 4 && abs($leaf_x - $x) + abs($leaf_y - $y) <= $reach
+      lassign $leaf leaf_x leaf_y leaf_time added leaf_gate
+      if {$added < 4 && $leaf_gate eq $gate && abs($leaf_x - $x) + abs($leaf_y - $y) <= $reach
           && $leaf_time < $best_time && $leaf_time >= $target} {
         set best $net_name
         set best_time $leaf_time

@@ -50,7 +50,11 @@ with 12.1 ps to spare after a repair to a 40 ps margin, hold by 11.9 ps, with
 no overflow. Extracted after the detailed route, the probe read still
 missed by 84.8 ps, and the repair after routing, which now routes its
 changes around the kept wires, left -36.1 ps (TNS -75.6 ps), hold +22.2 ps
-SS and +13.1 ps FF, with no marker. Run 13 has not been through sign-off.
+SS and +13.1 ps FF, with no marker. Its sign-off run then failed
+equivalence: the tree step had moved a late port register
+(`u_fill.burst_done`) onto a leaf net under a clock gate. The step now keeps
+each register under its own clock gate, and run 13 must be rebuilt from the
+tree; the bench also has one run more than the 12 that the limits allow.
 See
 [runs/13_select_registers.rst](runs/13_select_registers.rst).
 
