@@ -7,6 +7,7 @@ source $::env(BLOCK_DIR)/setup.tcl
 source $::env(FLOW_LIB_DIR)/clock.tcl
 source $::env(FLOW_LIB_DIR)/ports.tcl
 
+clock_rehang_trunk_registers
 clock_attach_macro_pins $::bwc_macro_clocks
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -36,6 +37,7 @@ estimate_parasitics -placement
 set port_registers [port_register_names]
 foreach clock {clk lite_clk} {
   clock_advance_late_registers $clock $port_registers 30.0 30.0
+  clock_feed_late_registers $clock $port_registers 30.0 80.0 BUFx4_ASAP7_75t_L
   clock_delay_early_registers $clock $port_registers 30.0 BUFx2_ASAP7_75t_L
 }
 detailed_placement

@@ -38,63 +38,82 @@ foreach corner $::env(CORNERS) {
 }
 
 # ----------------------------------------------------------------------------
-# Repair
+# Repair rounds
 # ----------------------------------------------------------------------------
+
+# Changed nets are timed on estimated wires during the repair. In run 13 the
+# repair closed the probe read to +0.6 ps on that view and the rerouted,
+# extracted database read -36.1 ps, and two pins came out over the slew
+# limit. So setup is repaired with a margin, and a second round runs on the
+# new extraction while setup or slew still misses.
+set setup_margin $::env(POST_ROUTE_SETUP_MARGIN)
 
 # The input comes before the flow's fill step, so this removes nothing unless
 # the input was filled.
 remove_fillers
-set held     [eco_hold_clocks]
-set snapshot [eco_snapshot]
-set wires    [eco_begin_edits]
-
-set design_args {}
-append_env_var design_args SLEW_MARGIN -slew_margin 1
-append_env_var design_args CAP_MARGIN -cap_margin 1
-repair_design {*}$design_args -verbose
-
-# Pin swaps are left out, since they lost slack in trial runs on routed wires
-repair_timing -setup -sequence unbuffer,sizeup,sizedown,buffer,clone,split -verbose
-
-set hold_args {}
-append_env_var hold_args HOLD_SLACK_MARGIN -hold_margin 1
-repair_timing -hold {*}$hold_args -verbose
-
-set changes [eco_report_changes $snapshot]
-
-# ----------------------------------------------------------------------------
-# Placement and routing of the changed cells
-# ----------------------------------------------------------------------------
 
 set padding 0
 if {[env_var_exists_and_non_empty CELL_PAD_IN_SITES_DETAIL_PLACEMENT]} {
   set padding $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 }
 set_placement_padding -global -left $padding -right $padding
-
 set place_args {}
 if {[env_var_exists_and_non_empty DETAIL_PLACEMENT_ARGS]} {
   set place_args $::env(DETAIL_PLACEMENT_ARGS)
 }
-eco_place $snapshot {*}$place_args
+set design_args {}
+append_env_var design_args SLEW_MARGIN -slew_margin 1
+append_env_var design_args CAP_MARGIN -cap_margin 1
+set hold_args {}
+append_env_var hold_args HOLD_SLACK_MARGIN -hold_margin 1
 
-# The changed nets are routed around the kept wires. Should the router stop
-# on a pin without an access point (DRT-1231), every net is routed again.
-set violations [eco_route $snapshot $wires $reports/post_route_drc.rpt]
-eco_release_clocks $held
+set changes [dict create added {} resized {}]
+for {set round 1} {$round <= 2} {incr round} {
+  set held     [eco_hold_clocks]
+  set snapshot [eco_snapshot]
+  set wires    [eco_begin_edits]
 
-if {![design_is_routed]} {
-  error "post_route: unrouted nets after detailed route"
-}
+  repair_design {*}$design_args -verbose
+  # Pin swaps are left out, since they lost slack in trial runs on routed wires
+  repair_timing -setup -setup_margin $setup_margin \
+    -sequence unbuffer,sizeup,sizedown,buffer,clone,split -verbose
+  repair_timing -hold {*}$hold_args -verbose
 
-# ----------------------------------------------------------------------------
-# Timing as repaired
-# ----------------------------------------------------------------------------
+  set round_changes [eco_report_changes $snapshot]
+  foreach kind {added resized} {
+    dict lappend changes $kind {*}[dict get $round_changes $kind]
+  }
 
-eco_write $::env(REPAIRED_ODB)
-eco_extract $::env(REPAIRED_ODB) ${stem}.spef
-foreach corner $::env(CORNERS) {
-  set after($corner) [eco_figures $corner $reports/post_route_${corner}_after.rpt]
+  # The changed nets are routed around the kept wires. Should the router stop
+  # on a pin without an access point (DRT-1231), every net is routed again.
+  eco_place $snapshot {*}$place_args
+  set violations [eco_route $snapshot $wires $reports/post_route_drc.rpt]
+  eco_release_clocks $held
+  if {![design_is_routed]} {
+    error "post_route: unrouted nets after detailed route in round $round"
+  }
+
+  # ----------------------------------------------------------------------------
+  # Timing as repaired
+  # ----------------------------------------------------------------------------
+  eco_write $::env(REPAIRED_ODB)
+  eco_extract $::env(REPAIRED_ODB) ${stem}.spef
+  foreach corner $::env(CORNERS) {
+    set after($corner) [eco_figures $corner $reports/post_route_${corner}_after.rpt]
+  }
+  set slow [lindex $::env(CORNERS) 0]
+  utl::report [format "Round %d, %s: WNS %.1f, TNS %.1f, hold %.1f, slew %d, cap %d" $round $slow \
+    {*}[dict values $after($slow)]]
+  set missed 0
+  foreach corner $::env(CORNERS) {
+    if {[dict get $after($corner) wns] < 0 || [dict get $after($corner) hold] < 0
+        || [dict get $after($corner) slew] > 0 || [dict get $after($corner) cap] > 0} {
+      set missed 1
+    }
+  }
+  if {!$missed || $violations > 0} {
+    break
+  }
 }
 
 eco_report_figures [array get before] [array get after] $violations $changes

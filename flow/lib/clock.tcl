@@ -228,6 +228,76 @@ proc clock_gate_root {net} {
   error "clock: no clock gate or port above [$net getName]"
 }
 
+# Registers that the tree builder hung straight on a net that also drives
+# tree buffers move to the nearest leaf net under the same clock gate. One
+# such register sat at the far end of a 105 um branch of a level-6 net and
+# read 126 ps of clock slew at TT against 60 ps (run 13). Runs before any
+# buffer of this flow's own joins the tree. Returns the number moved.
+proc clock_rehang_trunk_registers {} {
+  set block  [ord::get_db_block]
+  set leaves {}
+  set hung   {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver    ""
+    set buffers   0
+    set registers {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {[regexp {^(BUF|CKINV|INV|ICG|HB)} [[$inst getMaster] getName]]} {
+        # A tree buffer drives loads; the tree builder's dummy loads do not
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [llength [[$out getNet] getITerms]] > 1} {
+            incr buffers
+          }
+        }
+      } elseif {![[$inst getMaster] isBlock] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend registers $iterm
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $registers] == 0} {
+      continue
+    }
+    if {$buffers > 0} {
+      lappend hung {*}$registers
+    } else {
+      lassign [$driver getLocation] x y
+      lappend leaves [list $net $x $y [clock_gate_root $net]]
+    }
+  }
+  set moved 0
+  foreach iterm $hung {
+    set gate [clock_gate_root [$iterm getNet]]
+    lassign [[$iterm getInst] getLocation] x y
+    set nearest ""
+    set best 0
+    foreach leaf $leaves {
+      lassign $leaf net leaf_x leaf_y leaf_gate
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$leaf_gate eq $gate && ($nearest eq "" || $distance < $best)} {
+        set nearest $net
+        set best $distance
+      }
+    }
+    if {$nearest eq ""} {
+      utl::warn FLW 1 "clock: no leaf net under [clock_gate_root [$iterm getNet]] for [[$iterm getInst] getName]"
+      continue
+    }
+    utl::report [format "Clock pin of %s moved from trunk net %s to leaf net %s, %.1f um away" \
+      [[$iterm getInst] getName] [[$iterm getNet] getName] [$nearest getName] \
+      [expr {double($best) / [$block getDbUnitsPerMicron]}]]
+    $iterm disconnect
+    $iterm connect $nearest
+    incr moved
+  }
+  utl::report "Registers on trunk nets: [llength $hung], moved to leaf nets: $moved"
+  return $moved
+}
+
 # Leaf nets of a clock, each with its driver's place, the mean arrival of
 # its registers in ps, a count of registers moved onto it and its clock gate
 proc clock_leaf_nets {pins} {
@@ -325,6 +395,101 @@ proc clock_advance_late_registers {clock registers limit radius} {
   utl::report [format "Clock %s: %d of %d late port registers moved to earlier leaf nets, mean %.1f ps" \
     $clock $moved [llength $moving] $mean]
   return $moved
+}
+
+# The net that drives the buffer of a leaf net
+proc clock_parent_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  error "clock: no driver on [$net getName]"
+}
+
+# Port registers still clocked more than limit after the mean arrival, with
+# no earlier leaf net near them under their own clock gate, get a buffer of
+# their own beside them. It is fed from the net that drives a leaf buffer
+# within radius, so that it stands in for that leaf buffer: the leaf's
+# arrival plus the feed's delay (first taken as nothing, then as measured
+# against that leaf, for up to three rounds) comes nearest the mean. The tree
+# hung u_fill.burst_done on a leaf at the end of a 100 um branch, 98 ps late,
+# among gated slice leaves only; fed from the nearest ungated leaf net, 73 um
+# away, it was still 54 ps late (run 13). Returns the number of buffers.
+proc clock_feed_late_registers {clock registers limit radius master} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master]
+  set reach  [expr {$radius * [$block getDbUnitsPerMicron]}]
+  set feeds  [dict create]
+  for {set round 0} {$round < 3} {incr round} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set mean    [expr {[dict get $means slow] * 1e12}]
+    set leaves  [clock_leaf_nets $pins]
+    set changed 0
+    dict for {pin corners} $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      set inst  [$iterm getInst]
+      set time  [expr {[dict get $corners slow] * 1e12}]
+      if {![dict exists $registers [$inst getName]] || $time <= $mean + $limit} {
+        continue
+      }
+      set buffer ""
+      set feed   0.0
+      if {[dict exists $feeds [$inst getName]]} {
+        lassign [dict get $feeds [$inst getName]] buffer reference
+        set feed [expr {$time - [lindex [dict get $leaves $reference] 2]}]
+      }
+      lassign [$inst getLocation] x y
+      set gate [clock_gate_root [$iterm getNet]]
+      set best ""
+      set error 0.0
+      dict for {net_name leaf} $leaves {
+        lassign $leaf leaf_x leaf_y leaf_time added leaf_gate
+        set off [expr {abs($leaf_time + $feed - $mean)}]
+        if {$leaf_gate eq $gate && ![string match clkbuf_late_* $net_name]
+            && abs($leaf_x - $x) + abs($leaf_y - $y) <= $reach
+            && $off < $limit && ($best eq "" || $off < $error)} {
+          set best $net_name
+          set error $off
+        }
+      }
+      if {$best eq ""} {
+        utl::warn FLW 2 [format "clock: %s stays %.1f ps after the mean, no leaf net within %.0f um" \
+          [$inst getName] [expr {$time - $mean}] $radius]
+        continue
+      }
+      if {$buffer eq ""} {
+        set buffer_name "clkbuf_late_${clock}_[dict size $feeds]"
+        set buffer [odb::dbInst_create $block $master $buffer_name]
+        set output [odb::dbNet_create $block "${buffer_name}_net"]
+        $output setSigType CLOCK
+        [$buffer findITerm Y] connect $output
+        $iterm disconnect
+        $iterm connect $output
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+      }
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect [clock_parent_net [$block findNet $best]]
+      dict set feeds [$inst getName] [list $buffer $best]
+      incr changed
+    }
+    if {$changed == 0} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+  lassign [::clock_arrival::measure $clock] name pins means
+  set mean [expr {[dict get $means slow] * 1e12}]
+  set high -1e9
+  dict for {pin corners} $pins {
+    if {[dict exists $registers [[[sta::sta_to_db_pin $pin] getInst] getName]]} {
+      set high [expr {max($high, [dict get $corners slow] * 1e12 - $mean)}]
+    }
+  }
+  utl::report [format "Clock %s: %d late port registers fed by buffers of their own, latest now %.1f ps after the mean" \
+    $clock [dict size $feeds] $high]
+  return [dict size $feeds]
 }
 
 # Port registers clocked more than limit before the mean arrival of their
