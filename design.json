@@ -70,8 +70,7 @@
       "+test=fill_queue",
       "+test=sections",
       "+test=collisions",
-      "+test=handles",
-      "+test=section_read"
+      "+test=handles"
     ]
   },
   "spec": "doc/spec.rst",

@@ -174,7 +174,7 @@ it.
      - ``sections``, and the handle reuse rule of the Bled-BWC Integration
        Notes, section 2
 
-A bare name in code type, such as ``fill_queue``, is one of the thirteen runs of
+A bare name in code type, such as ``fill_queue``, is one of the twelve runs of
 the testbench, selected with ``+test=NAME``. The protocol model case is
 described in Protocol models, section 6. The other entries are runs of the flow
 and of the project's scripts.
@@ -199,7 +199,8 @@ The protocol models were run again on the changed design (``make model``):
 both pass with the same state counts as before (124,464 and 2,253,654), and
 all eight counterexample cases still fail as stored. The models read the
 section table in one step and hold no decode stage, so they say nothing
-about the change itself, which the bench run ``section_read`` covers.
+about the change itself, which the section-read part of the bench run
+``sections`` covers.
 
 .. list-table::
    :header-rows: 1
@@ -217,7 +218,7 @@ about the change itself, which the bench run ``section_read`` covers.
      - Each select loads in the same process, on the same enable and from
        the same bits as its handle. The side-by-side comparison found equal
        outputs, section tables and read states in every cycle.
-     - ``section_read``
+     - ``sections`` (section-read part)
    * - R2
      - A section-state write to the handle in the added cycle could be
        missed.
@@ -225,7 +226,7 @@ about the change itself, which the bench run ``section_read`` covers.
      - The table is still read live in P1 and cycle 1, and the writes
        pending on the closing edge are forwarded by a compare of the whole
        handle.
-     - ``section_read``, ``collisions``
+     - ``sections`` (section-read part), ``collisions``
    * - R3
      - A mutant that loads the window's selects whenever the fetch stage
        holds a descriptor, and not when the head register loads, passed all
@@ -234,13 +235,20 @@ about the change itself, which the bench run ``section_read`` covers.
        Mutants that forward a pending write by the low handle bits only, or
        by bits 10 to 1, also passed them.
      - medium
-     - The bench run ``section_read`` lands probe and delivery writes to
-       the handle in every cycle from two before the decode to two after
-       the write, with the head stalled behind a full fill queue, and
-       writes to the handles that share its high or its low part. It fails
-       on all five mutants that were tried (listed in the commit that
-       added it).
-     - ``section_read``
+     - The section-read part of the bench run ``sections`` lands probe and
+       delivery writes to the handle in every cycle from two before the
+       decode to two after the write, with the head stalled behind a full
+       fill queue, and writes to the handles that share its high or its
+       low part. Added as a run of its own, it failed on all five mutants
+       that were tried (listed in the commit that added it). The
+       specification allows twelve bench runs, so it now runs inside
+       ``sections``, after that run's own part and a core reset with
+       nothing in flight. Of the five mutants, only the first (selects
+       loaded whenever the fetch stage holds a descriptor) was run again
+       on the merged run: it fails ``sections`` (a burst ends on a line
+       that is not filling, then the watchdog). The other four were not
+       run again.
+     - ``sections`` (section-read part)
    * - R4
      - The 96 delivery select registers are fed through a decoder from
        ``req_data``, so they are port registers. They sit at the read tree

@@ -10,7 +10,7 @@ BENCH_MODELS   := model/macros/fakeram_256x128.sv model/macros/fakeregfile_32x46
                   model/macros/fakeregfile_64x64.sv tb/cells/ICGx1_ASAP7_75t_L.v
 BENCH_SOURCES  := model/bwc_ref_pkg.sv tb/bwc_tb_memory.sv tb/bwc_tb_lite.sv tb/bwc_tb.sv
 BENCH_RUNS     := workload fill_rate core_reset lite_reset errors protocol pinned_set bypass \
-                  fill_queue sections collisions handles section_read
+                  fill_queue sections collisions handles
 
 .PHONY: bench bench-build xcheck xcheck-selftest
 

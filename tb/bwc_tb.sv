@@ -790,6 +790,17 @@ module bwc_tb;
 
     // Wait until every expected burst has been sent and answered, and no
     // request has read the SRAMs for long enough that every line is written
+    // A core reset with nothing in flight, so that a second part of a run
+    // starts on a block and a model fresh from reset
+    task automatic quiet_core_reset();
+        settle();
+        drive_core_reset(1);
+        cycles(4);
+        model.reset();
+        drive_core_reset(0);
+        cycles(2);
+    endtask
+
     task automatic settle();
         int waited;
         wait_descriptors();
@@ -2747,6 +2758,7 @@ module bwc_tb;
         section_t sections [$];
         int       flips [2] = '{64, 1};
 
+        // Runs second in the sections run, after a quiet core reset
         memory.latency = 6;
         enable_block(40'h00_0100_0000);
         for (int set = 24; set < 28; set++) begin
@@ -2855,10 +2867,13 @@ module bwc_tb;
             "pinned_set":   run_pinned_set();
             "bypass":       run_bypass();
             "fill_queue":   run_fill_queue();
-            "sections":     run_sections();
+            "sections": begin
+                run_sections();
+                quiet_core_reset();
+                run_section_read();
+            end
             "collisions":   run_collisions();
             "handles":      run_handles();
-            "section_read": run_section_read();
             default:        fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();

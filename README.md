@@ -38,7 +38,7 @@ register's clock pin read 65.1 ps of slew at TT against 60 ps. See
 The RTL has changed since (commit 3deabb5): both section-table reads now
 start from one-hot selects registered a cycle ahead, which removes the
 decoder from the read paths. The change has its own bench run
-(`section_read`), a review entry in the design review and a rerun of the
+(its section-read part, now inside the `sections` run), a review entry in the design review and a rerun of the
 protocol models. Run 13 takes it through the flow: placement now meets setup
 (+9.55 ps, run 12: -109.5 ps). On the way the run showed that the tree
 clocked every SRAM 20 to 146 ps after its registers, which left data macro
@@ -112,7 +112,7 @@ The project needs these tools on the machine, and CI stops if one is missing:
 | Command | What it does |
 |---|---|
 | `make ci` | the CI checks: the front sign-off checks, the four-state reset check, the flow to placement and its checks, and the early sign-off run (`.ci/run` calls it) |
-| `make bench` | builds the testbench with Verilator and runs its thirteen runs |
+| `make bench` | builds the testbench with Verilator and runs its twelve runs |
 | `make xcheck` | four-state Icarus simulation: no control output unknown after reset |
 | `make model` | the two Murphi protocol models and their counterexample cases |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stage by stage, each restarting when the content of its inputs changes |
