@@ -27,36 +27,28 @@ The design is **not signed off**. Only a `SIGNOFF PASS` of the `signoff`
 command at every level counts as sign-off. The block is one flat level, so
 its sign-off timing is the flat timing.
 
-The last sign-off run read run 12's final database (flow of commits 8f08d52
-to 842b020, RTL 9723440) and gave `SIGNOFF FAIL`. Port buffers, port-register
-skew (33.1 ps), routing (no marker) and static IR drop (2.31% VDD, 2.78% VSS)
-passed there for the first time. Setup missed by 81.5 ps at SS on the
-section-table read, 17 pins exceeded the 320 ps slew limit, and one
-register's clock pin read 65.1 ps of slew at TT against 60 ps. See
-[runs/12_second_route.rst](runs/12_second_route.rst), section 7.
+The last recorded sign-off run read run 12's final database (flow of
+commits 8f08d52 to 842b020, RTL 9723440) and gave `SIGNOFF FAIL`. Setup
+missed by 81.5 ps at SS on the section-table read, 17 pins exceeded the
+320 ps slew limit, and one register's clock pin read 65.1 ps of slew at TT
+against 60 ps. See [runs/12_second_route.rst](runs/12_second_route.rst),
+section 7.
 
-The RTL has changed since (commit 3deabb5): both section-table reads now
-start from one-hot selects registered a cycle ahead, which removes the
-decoder from the read paths. The change has its own bench run
-(its section-read part, now inside the `sections` run), a review entry in the design review and a rerun of the
-protocol models. Run 13 takes it through the flow: placement now meets setup
-(+9.55 ps, run 12: -109.5 ps). On the way the run showed that the tree
-clocked every SRAM 20 to 146 ps after its registers, which left data macro
-inputs 126 ps short of hold at FF and doubled the hold buffers. Macro clock
-buffers now move up the tree while a macro is more than 60 ps late, late
-port registers move to earlier leaf nets, and the select registers launch
-from earlier leaf nets. With these, run 13's global route met setup at SS
-with 12.1 ps to spare after a repair to a 40 ps margin, hold by 11.9 ps, with
-no overflow. Extracted after the detailed route, the probe read still
-missed by 84.8 ps, and the repair after routing, which now routes its
-changes around the kept wires, left -36.1 ps (TNS -75.6 ps), hold +22.2 ps
-SS and +13.1 ps FF, with no marker. Its sign-off run then failed
-equivalence: the tree step had moved a late port register
-(`u_fill.burst_done`) onto a leaf net under a clock gate. The step now keeps
-each register under its own clock gate, and run 13 must be rebuilt from the
-tree; the bench also has one run more than the 12 that the limits allow.
-See
+Run 13 (RTL 3deabb5, which registers the section-table selects a cycle
+ahead) met setup at placement (+9.55 ps) and at global route (+12.1 ps).
+After the detailed route and the repair on extracted wires it missed setup
+by 36.1 ps on the probe read. Its sign-off run failed equivalence, because
+the tree step had moved a late port register (`u_fill.burst_done`) onto a
+leaf net under a clock gate, and it showed a register hung on a level-6 tree
+net with 126 ps of clock slew at TT. See
 [runs/13_select_registers.rst](runs/13_select_registers.rst).
+
+Run 14 is in progress from the tree, with the flow of commit 1ba7fda:
+registers stay under their own clock gate, registers that the tree builder
+hung on trunk nets move to leaf nets, a late port register gets a buffer fed
+from a trunk net, and the repair after routing keeps a 30 ps setup margin
+with a second round on the new extraction. The bench now has the twelve
+runs that the limits allow: the section-read cases run inside `sections`.
 
 The measured results are compared with the targets in the following table.
 Figures marked CI come from `make ci` on a clean clone of commit 5a09d5a,
