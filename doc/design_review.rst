@@ -272,3 +272,42 @@ about the change itself, which the section-read part of the bench run
      - Left for the next RTL change, because an edit to a comment restarts
        the flow from synthesis and run 13 was under way on this RTL.
      - none
+
+3. Surviving Mutants
+====================
+
+The sign-off mutation check kills 28 of its 30 mutants. The two survivors
+were studied against the RTL, and each was run as a hand-made mutant copy
+through all twelve bench runs (outside the repository). Neither can be
+killed by a bench case, so both stay listed as known weaknesses of the
+bench, as the following table shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - Survivor
+     - Mutation
+     - Reason it survives
+   * - 28
+     - ``u_probe.empty[3]`` held at 0 in the victim choice
+       (``bwc_probe.sv``, the ``victim`` assignment)
+     - The mutant differs only when way 3 is the one empty way and is not
+       the oldest. The LRU order bits of way 3 are cleared by reset and set
+       only when way 3 is touched, and a touch of way 3 writes its tag
+       valid, which only the tag clear after reset removes. So an empty way
+       3 is always the oldest way, and the mutant is equivalent. A copy of
+       the design that also computed the mutant's victim saw the state 1,029
+       times over the twelve runs and a different victim 0 times. This rests
+       on that reasoning and the count, not on a formal proof.
+   * - 11
+     - Clock inverted at pin CLK of the row clock gate
+       ``g_slice[5].u_slice.g_buffer[3].u_row_gate``
+     - The row then captures at the falling edge inside its write cycle,
+       with the same data and enable, half a cycle early. A fill-buffer row
+       is read only on rising edges and never in the cycle of its write, so
+       no port or counter changes. The row was written 2,442 times over the
+       twelve runs and never read in the cycle of a write. Only timing
+       analysis, a timing-annotated gate-level simulation or an equivalence
+       check can see this fault, and the sign-off run's equivalence check
+       compares the layout's netlist with the RTL.
