@@ -43,12 +43,19 @@ leaf net under a clock gate, and it showed a register hung on a level-6 tree
 net with 126 ps of clock slew at TT. See
 [runs/13_select_registers.rst](runs/13_select_registers.rst).
 
-Run 14 is in progress from the tree, with the flow of commit 1ba7fda:
-registers stay under their own clock gate, registers that the tree builder
-hung on trunk nets move to leaf nets, a late port register gets a buffer fed
-from a trunk net, and the repair after routing keeps a 30 ps setup margin
-with a second round on the new extraction. The bench now has the twelve
-runs that the limits allow: the section-read cases run inside `sections`.
+Run 14 rebuilt run 13 from the tree with the flow of commit 1ba7fda:
+registers stay under their own clock gate, the two registers that the tree
+builder hung on trunk nets move to leaf nets, the late port register gets a
+buffer fed from a trunk net (port registers -27.1 to +28.1 ps from the mean
+on estimated wires), and the repair after routing keeps a 30 ps setup margin
+with a second round on the new extraction. Its global route met setup with
+12.1 ps to spare and no overflow, and the routed, extracted database read
+-65.1 ps at SS (run 13: -84.8 ps) and -6.4 ps of hold at FF. The repair's
+changes stopped the router on a pin without an access point, so the stage
+was routing every net again when these figures were written. See
+[runs/14_trunk_registers.rst](runs/14_trunk_registers.rst). The bench now
+has the twelve runs that the limits allow: the section-read cases run
+inside `sections`.
 
 The measured results are compared with the targets in the following table.
 Figures marked CI come from `make ci` on a clean clone of commit 5a09d5a,
