@@ -69,11 +69,12 @@ $(STAMPS)/grt: flow/$(DESIGN)/connect.tcl FORCE
 # The repair after routing times its changed nets on estimated wires, which
 # read 37 ps short of the rerouted, extracted result in run 13
 POST_ROUTE_SETUP_MARGIN := 30
+POST_ROUTE_HOLD_MARGIN  := 5
 
 $(STAMPS)/post_route: flow/$(DESIGN)/post_route.tcl flow/lib/eco.tcl FORCE
 	@mkdir -p $(dir $@)
-	@(cat $(filter-out FORCE,$^); echo $(POST_ROUTE_SETUP_MARGIN)) | sha1sum | cmp -s - $@ 2>/dev/null || \
-	  ((cat $(filter-out FORCE,$^); echo $(POST_ROUTE_SETUP_MARGIN)) | sha1sum > $@)
+	@(cat $(filter-out FORCE,$^); echo $(POST_ROUTE_SETUP_MARGIN) $(POST_ROUTE_HOLD_MARGIN)) | sha1sum | cmp -s - $@ 2>/dev/null || \
+	  ((cat $(filter-out FORCE,$^); echo $(POST_ROUTE_SETUP_MARGIN) $(POST_ROUTE_HOLD_MARGIN)) | sha1sum > $@)
 
 $(STAMPS)/final: flow/$(DESIGN)/final.tcl FORCE
 	$(stamp)
@@ -144,7 +145,8 @@ $(BUILD)/routed.odb: $(RESULTS)/5_1_grt.odb
 $(RESULTS)/5_route.odb: $(BUILD)/routed.odb $(STAMPS)/post_route
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/$(DESIGN)/post_route.tcl RUN_LOG_NAME_STEM=5_2_post_route \
 	  ROUTED_ODB=$(ROOT)/$(BUILD)/routed.odb REPAIRED_ODB=$(ROOT)/$(RESULTS)/5_2_route.odb \
-	  POST_ROUTE_SDC=$(abspath $(FLOW_SDC)) POST_ROUTE_SETUP_MARGIN=$(POST_ROUTE_SETUP_MARGIN)
+	  POST_ROUTE_SDC=$(abspath $(FLOW_SDC)) POST_ROUTE_SETUP_MARGIN=$(POST_ROUTE_SETUP_MARGIN) \
+	  POST_ROUTE_HOLD_MARGIN=$(POST_ROUTE_HOLD_MARGIN)
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 final gds: $(BUILD)/final.gds

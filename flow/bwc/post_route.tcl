@@ -64,8 +64,10 @@ if {[env_var_exists_and_non_empty DETAIL_PLACEMENT_ARGS]} {
 set design_args {}
 append_env_var design_args SLEW_MARGIN -slew_margin 1
 append_env_var design_args CAP_MARGIN -cap_margin 1
-set hold_args {}
-append_env_var hold_args HOLD_SLACK_MARGIN -hold_margin 1
+# Hold is repaired to a smaller margin than on estimated wires. At 15 ps the
+# repair added 820 hold buffers for a 6.4 ps miss at FF, and routing them
+# stopped on a pin without an access point (run 14).
+set hold_margin $::env(POST_ROUTE_HOLD_MARGIN)
 
 set changes [dict create added {} resized {}]
 for {set round 1} {$round <= 2} {incr round} {
@@ -77,7 +79,7 @@ for {set round 1} {$round <= 2} {incr round} {
   # Pin swaps are left out, since they lost slack in trial runs on routed wires
   repair_timing -setup -setup_margin $setup_margin \
     -sequence unbuffer,sizeup,sizedown,buffer,clone,split -verbose
-  repair_timing -hold {*}$hold_args -verbose
+  repair_timing -hold -hold_margin $hold_margin -verbose
 
   set round_changes [eco_report_changes $snapshot]
   foreach kind {added resized} {
