@@ -111,7 +111,18 @@ Routing the changed nets alone stopped on a pin without an access point::
     [ERROR DRT-1231] Pin u_fill.g_skid\[1\].entry_data\[481\]$_DFF_P_/SE does not have access point
 
 so the stage fell back to routing every signal net again from new guides,
-as in run 12. That reroute's first iterations read 61,301 and 14,646
-violations and took about as long as the first detailed route. This record
-was written while it ran; the figures after the repair, the final database
-and its sign-off run follow in the next sections once they exist.
+as in run 12. That reroute did not converge. It went from 61,301 to 5,981
+violations in four iterations, then stayed at 5,457 through iteration 64
+(1 h 50 min in all). The markers are shorts (2,414), end-of-line keep-outs
+(1,600), metal spacing (744) and cut spacing, on M2 to M5, and almost all
+lie in the west third of the die, between x = 0 and 60 um and y = 125 and
+225 um. The full reroute from new guides left the router more work in that
+region than it could settle, while the first detailed route had converged
+there. The repaired database was therefore not used, and the stage was
+stopped before fill.
+
+The change that caused it was the hold repair: 820 of the 914 added or
+resized cells were hold buffers for a 6.4 ps miss at FF, at the flow's
+15 ps hold margin. On extracted wires a smaller margin is enough, so the
+repair after routing now keeps 5 ps of hold (commit 83fd68c), and the stage
+was started again from the saved routed database (try b).

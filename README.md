@@ -50,9 +50,12 @@ buffer fed from a trunk net (port registers -27.1 to +28.1 ps from the mean
 on estimated wires), and the repair after routing keeps a 30 ps setup margin
 with a second round on the new extraction. Its global route met setup with
 12.1 ps to spare and no overflow, and the routed, extracted database read
--65.1 ps at SS (run 13: -84.8 ps) and -6.4 ps of hold at FF. The repair's
-changes stopped the router on a pin without an access point, so the stage
-was routing every net again when these figures were written. See
+-65.1 ps at SS (run 13: -84.8 ps) and -6.4 ps of hold at FF. The first repair
+after routing added 820 hold buffers at a 15 ps margin, stopped the router
+on a pin without an access point, and the full reroute that followed stuck
+at 5,457 markers in the west third of the die. The repair now keeps a 5 ps
+hold margin on the extracted wires, and the stage was running again from
+the saved routed database when this was written. See
 [runs/14_trunk_registers.rst](runs/14_trunk_registers.rst). The bench now
 has the twelve runs that the limits allow: the section-read cases run
 inside `sections`.
