@@ -126,3 +126,27 @@ resized cells were hold buffers for a 6.4 ps miss at FF, at the flow's
 15 ps hold margin. On extracted wires a smaller margin is enough, so the
 repair after routing now keeps 5 ps of hold (commit 83fd68c), and the stage
 was started again from the saved routed database (try b).
+
+Try b repeated the stage from the saved routed database with the 5 ps hold
+margin. The setup repair made the same changes as in try a (+4.9 ps in its
+own view), and the hold repair now added 57 buffers for 56 endpoints, so 99
+cells were added and 60 resized in all. Routing the changed nets stopped
+again on the same pin::
+
+    [ERROR DRT-1231] Pin u_fill.g_skid\[1\].entry_data\[481\]$_DFF_P_/SE does not have access point
+
+That flip-flop stands in the top row of the core (y = 245.16 um), and none
+of the cells within 3 um of it was added or resized, so the missing access
+point does not come from a new neighbour. Run 13's repair routed 1,146
+changed nets with no such stop. The stage had started the full reroute
+again when it was stopped, because that reroute had not converged in try a
+and would not have ended within the session.
+
+5. Not run
+==========
+
+No repaired, filled or final database of run 14 exists, so there was no
+sign-off run, no ECO-margin timing and no views. The cause of the missing
+access point on ``u_fill.g_skid[1].entry_data[481]``'s scan enable pin is
+open.
+

@@ -53,9 +53,12 @@ with a second round on the new extraction. Its global route met setup with
 -65.1 ps at SS (run 13: -84.8 ps) and -6.4 ps of hold at FF. The first repair
 after routing added 820 hold buffers at a 15 ps margin, stopped the router
 on a pin without an access point, and the full reroute that followed stuck
-at 5,457 markers in the west third of the die. The repair now keeps a 5 ps
-hold margin on the extracted wires, and the stage was running again from
-the saved routed database when this was written. See
+at 5,457 markers in the west third of the die. With a 5 ps hold margin on
+the extracted wires the repair added 57 hold buffers (99 cells in all), but
+the router stopped on the same pin, the scan enable of a flip-flop in the
+top row that no change touched. Run 14 therefore has no repaired or final
+database, and the last database that went through sign-off is still run
+13's. See
 [runs/14_trunk_registers.rst](runs/14_trunk_registers.rst). The bench now
 has the twelve runs that the limits allow: the section-read cases run
 inside `sections`.
