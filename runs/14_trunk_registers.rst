@@ -148,5 +148,9 @@ and would not have ended within the session.
 No repaired, filled or final database of run 14 exists, so there was no
 sign-off run, no ECO-margin timing and no views. The cause of the missing
 access point on ``u_fill.g_skid[1].entry_data[481]``'s scan enable pin is
-open.
-
+open. The same message on a pin for which pin access had found a point is
+reported against OpenROAD (issue 6344, "DRT: [ERROR DRT-1231] Pin _22197_/B
+does not have access point"), which suggests a router fault rather than a
+blocked pin. Moving that one flip-flop by a site before the repair, or
+routing its scan enable net with the changed nets, are the next things to
+try.
