@@ -64,8 +64,8 @@ has the twelve runs that the limits allow: the section-read cases run
 inside `sections`.
 
 The measured results are compared with the targets in the following table.
-Figures marked CI come from `make ci` on a clean clone of commit 5a09d5a,
-with an empty HOME (RTL as of commit 9723440). Figures marked run 12
+Figures marked CI come from `make ci` on a clean clone of commit 7bcc942,
+with an empty HOME (RTL as of commit 3deabb5, 34 minutes). Figures marked run 12
 sign-off come from the sign-off run on run 12's final database described
 above, and those marked run 13 from the flow's reports and the project's
 scripts on RTL 3deabb5 with the flow of commit 058e8a7. Run records are in
