@@ -45,6 +45,13 @@ define stamp
 	@cat $(filter-out FORCE,$^) | sha1sum | cmp -s - $@ 2>/dev/null || (cat $(filter-out FORCE,$^) | sha1sum > $@)
 endef
 
+# The same with settings of make's own, such as repair margins, in the digest
+define stamp_with
+	@mkdir -p $(dir $@)
+	@(cat $(filter-out FORCE,$^); echo $(1)) | sha1sum | cmp -s - $@ 2>/dev/null || \
+	  ((cat $(filter-out FORCE,$^); echo $(1)) | sha1sum > $@)
+endef
+
 $(STAMPS)/rtl: $(RTL) FORCE
 	$(stamp)
 
@@ -62,9 +69,7 @@ $(STAMPS)/cts: $(CTS_TCL) $(SHARED_TCL) FORCE
 GRT_SETUP_MARGIN := 40
 
 $(STAMPS)/grt: flow/$(DESIGN)/connect.tcl FORCE
-	@mkdir -p $(dir $@)
-	@(cat $(filter-out FORCE,$^); echo $(GRT_SETUP_MARGIN)) | sha1sum | cmp -s - $@ 2>/dev/null || \
-	  ((cat $(filter-out FORCE,$^); echo $(GRT_SETUP_MARGIN)) | sha1sum > $@)
+	$(call stamp_with,$(GRT_SETUP_MARGIN))
 
 # The repair after routing times its changed nets on estimated wires, which
 # read 37 ps short of the rerouted, extracted result in run 13
@@ -72,9 +77,7 @@ POST_ROUTE_SETUP_MARGIN := 30
 POST_ROUTE_HOLD_MARGIN  := 5
 
 $(STAMPS)/post_route: flow/$(DESIGN)/post_route.tcl flow/lib/eco.tcl FORCE
-	@mkdir -p $(dir $@)
-	@(cat $(filter-out FORCE,$^); echo $(POST_ROUTE_SETUP_MARGIN) $(POST_ROUTE_HOLD_MARGIN)) | sha1sum | cmp -s - $@ 2>/dev/null || \
-	  ((cat $(filter-out FORCE,$^); echo $(POST_ROUTE_SETUP_MARGIN) $(POST_ROUTE_HOLD_MARGIN)) | sha1sum > $@)
+	$(call stamp_with,$(POST_ROUTE_SETUP_MARGIN) $(POST_ROUTE_HOLD_MARGIN))
 
 $(STAMPS)/final: flow/$(DESIGN)/final.tcl FORCE
 	$(stamp)
