@@ -173,26 +173,6 @@ $(BUILD)/final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final | $(BUILD)/synth.v
 $(BUILD)/final.odb: $(BUILD)/final.gds
 
 # ============================================================================
-# Hand-off views
-# ============================================================================
-
-VIEWS     := $(BUILD)/views
-FUNC_SDC  := $(abspath $(addprefix flow/constraints/$(DESIGN)_,clocks.sdc func.sdc io.sdc))
-SHIFT_SDC := $(abspath $(addprefix flow/constraints/$(DESIGN)_,shift.sdc io.sdc))
-VIEW_RUN   = $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/lib/views.tcl VIEW_DIR=$(ROOT)/$(VIEWS) \
-             FINAL_ODB=$(ROOT)/$(BUILD)/final.odb
-
-views: $(VIEWS)/$(DESIGN).lef
-
-# One session a corner and mode, so that no view mixes two of them
-$(VIEWS)/$(DESIGN).lef: $(BUILD)/final.gds flow/lib/views.tcl
-	mkdir -p $(VIEWS)
-	cp $(BUILD)/final.gds $(VIEWS)/$(DESIGN).gds
-	$(VIEW_RUN) VIEW_CORNER=slow VIEW_MODE=func VIEW_SDC="$(FUNC_SDC)"
-	$(VIEW_RUN) VIEW_CORNER=fast VIEW_MODE=func VIEW_SDC="$(FUNC_SDC)"
-	$(VIEW_RUN) VIEW_CORNER=slow VIEW_MODE=shift VIEW_SDC="$(SHIFT_SDC)"
-
-# ============================================================================
 # Layout picture
 # ============================================================================
 
@@ -348,3 +328,4 @@ clean:
 -include flow/scan.mk
 -include flow/eco.mk
 -include flow/eco_checks.mk
+-include flow/views.mk

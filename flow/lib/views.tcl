@@ -29,10 +29,18 @@ if {$mode ne "func"} {
 }
 
 # Parasitics and timing model
+# The kit has one OpenRCX rules file, for one process corner, so every
+# corner's extraction gives the same parasitics. The first session extracts,
+# and the others copy its SPEF under their own corner's name.
 source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $dir/${design}_$corner.spef
-read_spef -corner $corner $dir/${design}_$corner.spef
+set spef $dir/${design}_$corner.spef
+if {[info exists ::env(VIEW_SPEF)]} {
+  file copy -force $::env(VIEW_SPEF) $spef
+} else {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+}
+read_spef -corner $corner $spef
 write_timing_model -scene $corner $dir/${design}_$corner.lib
 
 # Corner-free views, written once
