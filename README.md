@@ -118,7 +118,8 @@ The project needs these tools on the machine, and CI stops if one is missing:
 | `make xcheck` | four-state Icarus simulation: no control output unknown after reset |
 | `make model` | the two Murphi protocol models and their counterexample cases |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stage by stage, each restarting when the content of its inputs changes |
-| `make views` | the hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC per mode |
+| `make views` | the hand-off views of `bwc` and `bwc_eco`: GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and SDC per mode, each read back once |
+| `make check-views` | the read-back of each revision's views: LEF and Liberty pins, timing arcs and corner supply, netlist ports against the LEF pins, and the clocks of each SDC |
 | `make eco` | the timing ECO rounds in `eco/` on a copy of the routed base, then the revision's final report and GDS |
 | `make check-eco-margin`, `make check-eco-touched` | a routed database timed at the ECO period with extracted parasitics, and the touched and SLVT shares of the ECO against the frozen base |
 | `make rc-correlation` | the global route's wire estimate against extraction on the 200 worst endpoints |
