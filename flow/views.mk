@@ -30,12 +30,16 @@ $(ECO_BUILD)/views/$(DESIGN).lef: VIEW_FUNC_SDC  = $(abspath $(addprefix flow/co
 $(ECO_BUILD)/views/$(DESIGN).lef: VIEW_SHIFT_SDC = $(abspath $(addprefix flow/constraints/$(DESIGN)_,eco.sdc shift.sdc io.sdc))
 $(ECO_BUILD)/views/$(DESIGN).lef: VIEW_VT        = LVT SLVT
 
+# The typical corner serves the views only. Its list is expanded by the flow,
+# which knows the kit's file names, and stays out of config.mk, whose
+# content restarts the flow at the floorplan.
 VIEW_RUN = $(ORFS) WORK_HOME=$(ROOT)/$* ASAP7_USE_VT="$(VIEW_VT)" run RUN_SCRIPT=$(ROOT)/flow/lib/views.tcl \
+           TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(MACRO_LIBS)' \
            VIEW_DIR=$(ROOT)/$*/views FINAL_ODB=$(ROOT)/$*/final.odb
 
 # One session a corner and mode, so that no view mixes two of them. The
 # slow session extracts, and the typical and fast ones take its SPEF.
-$(BUILD)/views/$(DESIGN).lef $(ECO_BUILD)/views/$(DESIGN).lef: %/views/$(DESIGN).lef: %/final.gds flow/lib/views.tcl flow/$(DESIGN)/config.mk
+$(BUILD)/views/$(DESIGN).lef $(ECO_BUILD)/views/$(DESIGN).lef: %/views/$(DESIGN).lef: %/final.gds flow/lib/views.tcl flow/views.mk
 	mkdir -p $*/views
 	cp $*/final.gds $*/views/$(DESIGN).gds
 	$(VIEW_RUN) RUN_LOG_NAME_STEM=views_slow_func VIEW_CORNER=slow VIEW_MODE=func VIEW_SDC="$(VIEW_FUNC_SDC)"

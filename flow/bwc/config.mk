@@ -41,9 +41,6 @@ export ADDITIONAL_LIBS     = $(MACRO_LIBS)
 export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
-# The typical corner serves the timing views only, so CORNERS leaves it out
-export TYPICAL_LIB_FILES   = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)
-
 # The kit's fake macros have an abstract and no layout
 export GDS_ALLOW_EMPTY     = fake.*
 
