@@ -2,35 +2,70 @@
 Bled-BWC Integration Notes
 ============================
 
+Bled-BWC is a flat hard block, ``bwc``, with a second revision ``bwc_eco`` for
+the faster core clock. It takes section descriptors and delivery requests from
+the C-plane parser on its west edge, sends weight vectors to the beamformer on
+its east edge, reads weight records from external memory over AXI4 on its
+north edge and is configured over AXI4-Lite on its south edge. Both revisions
+have the same pins, outline, macros, clock tree and function.
+
+Neither revision is signed off yet. The run 15 sign-off of ``bwc`` misses
+setup at SS in ``func`` by 31.8 ps on 4 of 34,225 endpoints (56.5 ps in all),
+on the section-table read from ``u_window.head_low`` to
+``u_probe.decide_section``. Every other group of that run passed, apart from
+two rows of the pending list that had nothing left under them and have since
+been removed. No ECO round of ``bwc_eco`` has run. Each measured figure
+below names the run that gave it. The figures of ``bwc_eco`` are given in the
+runs records once its rounds have run.
+
 1. Clocks
 =========
 
-Bled-BWC is a flat hard block, ``bwc``, with a second revision ``bwc_eco`` for
-the faster core clock. Both have the same pins, outline and function. The block
-takes two clocks from one source on its south edge. ``lite_clk`` is ``clk``
-divided by 2, and its rising edges coincide with every second rising edge of
-``clk`` at the block's pins. The chip delivers the divided clock itself on
-``lite_clk``, in that phase. The block has no synchronizer between the two
-domains and times the paths between them as synchronous paths. The clock
-periods are listed in the following table.
+The block takes two clocks from one source on its south edge. ``lite_clk`` is
+``clk`` divided by 2, and its rising edges coincide with every second rising
+edge of ``clk`` at the block's pins. The chip delivers the divided clock itself
+on ``lite_clk``, in that phase. The block has no synchronizer between the two
+domains and times the paths between them as synchronous paths. Its
+constraints define both clocks at their pins with no offset between them, so
+skew between the two at the pins is allowed for only within the clock
+uncertainties. The periods and uncertainties are listed in the following
+table.
 
-==============  ========================  ========================  ========
-Clock           ``bwc``                   ``bwc_eco``               Shift
-==============  ========================  ========================  ========
-``clk``         1.0500 ns (952.32 MHz)    1.0173 ns (983.04 MHz)    10 ns
-``lite_clk``    2.1000 ns                 2.0345 ns                 10 ns
-==============  ========================  ========================  ========
+============  ======================  ======================  =====  =================  ================
+Clock         ``bwc``                 ``bwc_eco``             Shift  Setup uncertainty  Hold uncertainty
+============  ======================  ======================  =====  =================  ================
+``clk``       1.0500 ns (952.32 MHz)  1.0173 ns (983.04 MHz)  10 ns  31.5 ps            8 ps
+``lite_clk``  2.1000 ns               2.0345 ns               10 ns  63 ps              8 ps
+============  ======================  ======================  =====  =================  ================
+
+The setup uncertainties are 3% of the base periods, and ``bwc_eco`` keeps
+them. In shift the setup uncertainty of both clocks is 300 ps.
+
+Both clock trees start at the clock pins on the south edge. The insertion
+delay to the registers is limited to 420 ps at SS (Bled-BWC Specification,
+section 8.5). On run 15's final database with extracted wires, ``lite_clk``
+has a mean insertion delay of 373.7 ps at SS (run 15, ``make check-skew``).
+The insertion delay of ``clk`` is not recorded for run 15. Both clocks must
+run during reset.
 
 2. Resets and Integration Rules
 ===============================
 
-``rst_n`` resets the core domain and ``lite_rst_n`` the AXI4-Lite slave. Both
-are asynchronous and active low and are synchronized inside the block. Each
-must stay low for at least three edges of its clock, with the clocks running.
-Their effects, alone and together, are given in the Bled-BWC Interface
-Specification, section 6.
+2.1 Resets
+----------
 
-The chip must keep the rules in the following table.
+``rst_n`` resets the core domain and ``lite_rst_n`` the handshake logic of the
+AXI4-Lite slave. Both are asynchronous and active low, and each passes a
+two-stage synchronizer in its own domain. Each must stay low for at least three
+edges of its clock, with the clock running. A domain ignores its inputs from
+the second edge after its reset is sampled low until the second edge after it
+is sampled high, and the ready and valid outputs listed there are low for
+that time.
+Configuration and counters live in the core domain, so a lite reset alone
+leaves them unchanged. The effects of each reset alone and of both are given in
+the Bled-BWC Interface Specification, section 6.
+
+The chip must keep the reset and configuration rules in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -53,21 +88,113 @@ The chip must keep the rules in the following table.
        ``lite_rst_n`` is asserted, because its response is dropped.
      - Bled-BWC Interface Specification, section 6
    * - Configuration after a core reset
-     - Software writes the table base and then sets ``ENABLE``. Descriptors
-       are not accepted before.
-     - Bled-BWC Interface Specification, section 5.2
+     - Software writes the table base (``BASE_LO``, ``BASE_HI``) and then sets
+       ``ENABLE``. Descriptors are not accepted, and requests are answered
+       late, until ``ENABLE`` is set and the 32-cycle tag clear is done.
+     - Bled-BWC Interface Specification, sections 2.2 and 5.2
+
+2.2 Parser
+----------
+
+The parser must keep the rules in the following table on the west ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 50 25
+
+   * - Rule
+     - Obligation on the parser
+     - Specified in
+   * - Descriptor transfer
+     - A descriptor moves on a ``clk`` edge at which ``desc_valid`` and
+       ``desc_ready`` are both high. ``desc_ready`` is registered. It is low
+       during a core reset, until ``ENABLE`` is set and the tag clear is done,
+       while 63 descriptors are held, and for one cycle after each probe that
+       returns its descriptor to the window.
+     - Bled-BWC Interface Specification, section 2.1
+   * - Request and descriptor
+     - Each section has one descriptor, sent up to two symbols ahead of air
+       time, and then one request with the same beam ID and handle.
+     - Bled-BWC Interface Specification, section 2.3
    * - Request spacing
-     - The parser sends requests at most every second cycle.
+     - Requests have no ready and come at most every second cycle. A request
+       sampled on the edge after another is a protocol error. It sends no
+       beats and is counted in ``PROTOCOL_COUNT``, and it still acts on its
+       section, so no pin is left behind.
      - Bled-BWC Interface Specification, section 2.3
    * - Handle reuse
-     - The parser reuses a handle only after the number of further accepted
-       descriptors stated there, counted from both the section's request and
-       the acceptance of its descriptor.
+     - A handle is reused only after 80 further descriptors have been
+       accepted since both that section's request and the acceptance of its
+       descriptor.
      - Bled-BWC Interface Specification, section 2.3
-   * - Request and descriptor
-     - Each section has one descriptor and then one request, with the same
-       beam ID and handle.
-     - Bled-BWC Interface Specification, section 2.3
+   * - Reserved bits
+     - ``req_data[31:26]`` are ignored.
+     - Bled-BWC Interface Specification, section 2.2
+
+While descriptors in the window find no victim, each return holds
+``desc_ready`` low for a cycle, and the descriptor link takes almost nothing
+until a way of their set is unpinned (Bled-BWC Specification, section 5.2).
+
+2.3 Beamformer
+--------------
+
+The beamformer can rely on the behaviour of the east ports in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 50 25
+
+   * - Rule
+     - Behaviour of the block
+     - Specified in
+   * - Fixed latency
+     - The first beat is sampled at the sixth ``clk`` edge after the edge that
+       sampled the request and the second at the seventh, on every delivery,
+       whether it is served from the SRAMs, from the fill buffer or late. This
+       is 6.30 ns in ``bwc`` and 6.10 ns in ``bwc_eco``. The testbench
+       measured 6 cycles on every hit (run 15 sign-off).
+     - Bled-BWC Interface Specification, section 3
+   * - Two beats per beam
+     - Beat 0 carries antennas 0 to 31 with ``wgt_last`` low, and beat 1
+       antennas 32 to 63 with ``wgt_last`` high. Antenna k is in bits
+       32j+31:32j with j = k mod 32, I in the low 16 bits and Q in the high
+       16 bits, both in two's complement. ``wgt_handle`` carries the request's
+       handle on both beats.
+     - Bled-BWC Interface Specification, section 3
+   * - Late flag
+     - A request whose line is filling, invalid after an error or absent, or
+       that is sampled while the block is not active, is answered at the same
+       edges with zero on ``wgt_data`` and ``wgt_late`` set on both beats.
+     - Bled-BWC Interface Specification, sections 2.2 and 3
+   * - No backpressure
+     - The weight output has no ready signal, so the beamformer takes every
+       beat. With requests every second cycle ``wgt_valid`` stays high, and
+       the testbench measured one beam every 2 cycles (run 15 sign-off).
+     - Bled-BWC Interface Specification, section 3
+   * - Idle and reset
+     - ``wgt_valid`` is low between deliveries, and the other outputs then
+       hold their last values. A core reset sets ``wgt_valid``, ``wgt_last``,
+       ``wgt_late`` and ``wgt_handle`` to 0. ``wgt_data`` has no reset value.
+     - Bled-BWC Interface Specification, section 3
+
+2.4 Memory and Control Ports
+----------------------------
+
+The AXI4 read master uses a single ID, so the ID signals are left out and the
+interconnect must return the bursts' data in order. The lock, cache,
+protection, QoS, region and user fields are not ports and are set by the chip.
+Each fill is one INCR burst of three 64-byte beats at BASE + beam_id x 256,
+which never crosses a 4 KB boundary, and the table of 32,768 records takes
+8 MB. Up to 16 bursts are queued or outstanding. ``m_axi_rready`` is low during
+a core reset and while the fill path waits for the data SRAMs. A burst with an
+error response is counted in ``ERROR_COUNT``, and the beam is read again at its
+next probe. These rules are specified in the Bled-BWC Interface Specification,
+section 4.
+
+The AXI4-Lite slave has a 12-bit byte address and 32-bit registers, takes one
+write and one read at a time, and answers an unmapped address with SLVERR
+(Bled-BWC Interface Specification, section 5).
 
 3. Pin Sides
 ============
@@ -84,54 +211,135 @@ Ports                                           Edge   Neighbour
 ``s_axil_*``, clocks, resets, ``scan_*``        south  control, clock and test
 ==============================================  =====  ===============================
 
-The ``wgt_data`` bits are ordered along the east edge by slice, so that the 128
-bits of each data macro's slice leave at its height. Block signals use M1 to M7.
+The pin positions were read from the LEF abstract of run 15. Pins are frozen
+from the floorplan on, so they hold for both revisions. The outline is
+192.10 um wide and 249.73 um high. Positions are the centres of the first and
+last pin of each group in um along the edge, measured from the south edge on
+the west and east edges and from the west edge on the north and south edges.
+Each signal pin is 0.024 um wide and reaches 0.084 um into the block. The
+groups are listed in the following table.
+
+=====  ==============================================  =====  ====  ==========  =========  ==========
+Edge   Ports                                           Layer  Pins  First (um)  Last (um)  Pitch (um)
+=====  ==============================================  =====  ====  ==========  =========  ==========
+west   ``req_valid``, ``req_data[31:0]``               M4     33    109.260     112.332    0.096
+west   ``desc_valid``, ``desc_ready``,                 M4     66    121.740     127.980    0.096
+       ``desc_data[63:0]``
+east   ``wgt_data[127:0]``                             M4     128   1.164       13.356     0.096
+east   ``wgt_data[255:128]``                           M4     128   22.092      34.284     0.096
+east   ``wgt_data[383:256]``                           M4     128   43.116      55.308     0.096
+east   ``wgt_data[511:384]``                           M4     128   64.140      76.332     0.096
+east   ``wgt_data[639:512]``                           M4     128   85.164      97.356     0.096
+east   ``wgt_data[767:640]``                           M4     128   106.092     118.284    0.096
+east   ``wgt_data[895:768]``                           M4     128   127.116     139.308    0.096
+east   ``wgt_data[1023:896]``                          M4     128   148.140     160.332    0.096
+east   ``wgt_valid``, ``wgt_last``, ``wgt_late``,      M4     14    171.084     172.332    0.096
+       ``wgt_handle[10:0]``
+north  ``m_axi_arvalid``, ``m_axi_arready``,           M5     55    48.588      53.772     0.096
+       ``m_axi_araddr``, ``m_axi_arlen``,
+       ``m_axi_arsize``, ``m_axi_arburst``
+north  ``m_axi_rvalid``, ``m_axi_rready``,             M5     517   73.068      122.604    0.096
+       ``m_axi_rdata``, ``m_axi_rresp``,
+       ``m_axi_rlast``
+south  ``s_axil_araddr[1:0]``, ``s_axil_awaddr[1:0]``  M5     4     3.852       4.140      0.096
+south  every other ``s_axil_*`` port                   M5     102   74.796      84.492     0.096
+south  ``clk``                                         M5     1     88.428      88.428     n/a
+south  ``lite_clk``, ``rst_n``, ``lite_rst_n``         M5     3     95.916      96.108     0.096
+south  ``scan_en``, ``scan_in[15:0]``,                 M5     33    107.628     110.700    0.096
+       ``scan_out[15:0]``
+=====  ==============================================  =====  ====  ==========  =========  ==========
+
+The ``wgt_data`` bits rise in bit order from the south, and each data macro's
+128 bits leave beside its slice. The scan pins run from ``scan_en`` through
+``scan_in[i]`` and ``scan_out[i]`` of each chain i in turn. Within the other
+rows the order is the pin placer's, and the LEF abstract gives each pin's
+place. Bits 1:0 of both AXI4-Lite address ports are unread, because the
+registers are whole words, and they were placed apart from the rest. The
+abstract obstructs M1 to M9 over the whole outline, so no chip wire crosses the
+block. Signal routing inside it uses M1 to M7.
 
 4. Port Timing Budgets
 ======================
 
 The chip side of each port gets the share of the period in the following
-table, counted from the mean clock arrival at the block's registers. The minimum
-delays are 0. The block is timed with a BUFx4_ASAP7_75t_L driver on each input
-and the load given on each output.
+table, counted from the mean clock arrival at the block's registers. The
+minimum delays are 0. The block is timed with a BUFx4_ASAP7_75t_L driver on
+each input and the load given on each output.
 
-=========================  ============  =====  ==========  ===========  =====
-Ports                      Clock         Share  ``bwc``     ``bwc_eco``  Load
-=========================  ============  =====  ==========  ===========  =====
-``desc_*``, ``req_*``      ``clk``       40%    420.0 ps    406.9 ps     4 fF
-``wgt_*``                  ``clk``       40%    420.0 ps    406.9 ps     4 fF
-``m_axi_*``                ``clk``       55%    577.5 ps    559.5 ps     8 fF
-``s_axil_*``               ``lite_clk``  50%    1,050.0 ps  1,017.3 ps   4 fF
-``scan_*``                 shift clocks  40%    4.0 ns      4.0 ns       4 fF
-=========================  ============  =====  ==========  ===========  =====
+=================================================  ============  =====  ==========  ===========  ====
+Ports                                              Clock         Share  ``bwc``     ``bwc_eco``  Load
+=================================================  ============  =====  ==========  ===========  ====
+``desc_*``, ``req_*``                              ``clk``       40%    420.0 ps    406.9 ps     4 fF
+``wgt_*``                                          ``clk``       40%    420.0 ps    406.9 ps     4 fF
+``m_axi_*``                                        ``clk``       55%    577.5 ps    559.5 ps     8 fF
+``s_axil_*``                                       ``lite_clk``  50%    1,050.0 ps  1,017.3 ps   4 fF
+``rst_n``, ``scan_in[14:0]``, ``scan_out[14:0]``   ``clk``       40%    420.0 ps    406.9 ps     4 fF
+``lite_rst_n``, ``scan_in[15]``, ``scan_out[15]``  ``lite_clk``  40%    840.0 ps    813.8 ps     4 fF
+=================================================  ============  =====  ==========  ===========  ====
 
-The block's registers on port paths lie within 50.8 ps of the mean clock
-arrival in both revisions, because the clock tree is frozen for ``bwc_eco``.
-The inside budgets that these shares leave are derived in the Bled-BWC
-Specification, section 9.
+In shift both clocks have a 10 ns period and every port keeps its share of it,
+so the scan ports get 4.0 ns in both revisions. ``scan_en`` is held constant by
+case analysis in each mode, 0 in ``func`` and 1 in ``shift``, so a change of
+``scan_en`` between modes is not timed by the block's constraints.
+
+The block's registers on port paths are built to lie within 50.8 ps of the
+mean clock arrival. The run 15 sign-off measured them within 44.5 ps of it
+with extracted wires, against its limit of 52.5 ps, 5% of the base period
+(the project's own check read 34.9 ps on the same database). The clock tree is
+frozen for ``bwc_eco``, whose sign-off judges the same registers against
+50.9 ps, 5% of its period. The inside budgets that these shares leave are
+derived in the Bled-BWC Specification, section 9.
 
 5. Power
 ========
 
-The block has one supply pair, VDD and VSS. Its grid runs from the M1 rails
-through M5 to M8 straps up to M9 straps at a 21.6 um pitch, which carry no
-signals and are the block's supply pins. The chip must connect to every M9
-strap along its length. The static IR drop within the block is at most 3% of
-the supply on each rail, judged with the block fed over its M9 straps. The
-chip's grid and bumps add their drop to this share, and the chip's budget must
-allow for both.
+The block has one supply pair, VDD and VSS. Its grid runs from the M1 and M2
+rails through M5 to M8 straps up to M9 straps, which carry no signals and are
+the block's supply pins. The supply pins, read from the LEF abstract of run 15,
+are listed in the following table. The straps run south to north, and VDD and
+VSS alternate 10.8 um apart.
 
-The figures for IR analysis are estimates, because the macros have
-typical-only models. They are listed in the following table.
+=====  =====  ======  ======  =====================  =======  ===================
+Net    Layer  Straps  Width   Centres x (um)         Pitch    y extent (um)
+=====  =====  ======  ======  =====================  =======  ===================
+VDD    M9     9       1.6 um  15.88 to 188.68        21.6 um  1.071 to 248.880
+VSS    M9     9       1.6 um  5.08 to 177.88         21.6 um  1.071 to 248.409
+=====  =====  ======  ======  =====================  =======  ===================
 
-=============================  ============
-Item                           Power
-=============================  ============
-each data macro (8)            3.5 mW
-each tag or window macro (3)   1.0 mW
-all macros                     31 mW
-block at full rate             about 100 mW
-=============================  ============
+The specification's limit on static IR drop is 3% of the supply on each rail
+for the block, which is 21 mV at the typical 0.70 V. Out of the chip's drop
+budget the block takes this 3% share, from its M9 straps to its cells. The
+sign-off feeds each net over all of its M9 straps, so the chip must connect to
+every strap along its length. The drop of the chip's grid and bumps up to the
+straps adds to the block's, and the chip's own share must fit in what its
+budget leaves after the block's 3%.
+
+The power and drop figures are listed in the following table. Both are
+estimates, because the macros have typical-only models and their power is
+the specification's figure, not a measurement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Value
+     - Source
+   * - Block power, ``func`` workload at 952.32 MHz, typical corner
+     - 104.1 mW
+     - run 15 sign-off
+   * - Macro power in it, 8 x 3.5 mW and 3 x 1.0 mW at full rate
+     - 31 mW
+     - specification
+   * - Static IR drop, worst rail
+     - 2.78% of the supply
+     - run 15 sign-off
+   * - Static IR drop limit, each rail
+     - 3% (21 mV)
+     - specification
+
+The power and drop of ``bwc_eco`` at 983.04 MHz are given in the runs records
+once its rounds have run.
 
 6. Scan
 =======
@@ -139,22 +347,126 @@ block at full rate             about 100 mW
 The block has full scan in 16 chains. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``, and each chain lies in one clock domain. ``scan_en`` selects
 shift and also opens all clock gates of the block. In shift both clocks run at
-100 MHz. In ``func`` mode ``scan_en`` must be held at 0. The chain lengths and
-the clock of each chain are recorded with the hand-off views.
+100 MHz. In ``func`` mode ``scan_en`` must be held at 0. The chains are listed
+in the following table, as traced in the netlist view of run 15. Each scan
+flip-flop inverts, so a chain with an odd number of inversions delivers its
+input inverted.
+
+===================================  ============  ==========  =============
+Chains                               Clock         Flip-flops  Polarity
+===================================  ============  ==========  =============
+0, 5, 10                             ``clk``       1,086 each  non-inverting
+1 to 4, 6 to 9, 11 to 14             ``clk``       1,087 each  inverting
+15                                   ``lite_clk``  87          inverting
+===================================  ============  ==========  =============
+
+The chain lengths and clocks are not written with the hand-off views. The flow
+lists each chain's clock, length and polarity in its scan chain report at
+global placement (``scan_chains.rpt``), and ``make check-scan`` traces the
+chains in the netlist of a database and shifts through every one of them. The
+``bwc_eco`` logic, scan included, is held equivalent to the frozen netlist of
+``bwc``, so its chains are the same.
 
 7. Hand-off Views
 =================
 
-The Makefile builds the views in the following table for each revision,
-``bwc`` and ``bwc_eco``, from the routed database.
+``make views`` builds the views in the following table from the final routed
+database of ``bwc``.
 
 =============  ==============================================================
 View           Content
 =============  ==============================================================
 GDS            layout of the block
 LEF            abstract with pins, obstructions and the power grid pins
-Liberty        timing model at the SS, TT and FF corners
-Netlist        gate-level Verilog with scan
-SPEF           extracted parasitics
+Liberty        timing model at the SS and FF corners
+Netlist        gate-level Verilog with scan, without tap, filler and decap
+               cells
+SPEF           extracted parasitics at the SS and FF corners
 SDC            constraints for ``func`` and for ``shift``
 =============  ==============================================================
+
+No TT Liberty model is built, and the views of run 15 were not read back. For ``bwc_eco``, ``make eco`` is written to give the final database
+and GDS of the last round, and it has not run. The repository does not yet
+build LEF, Liberty, netlist, SPEF or SDC views of ``bwc_eco``.
+
+8. Revisions
+============
+
+``bwc_eco`` is ``bwc`` brought to 983.04 MHz by timing ECO rounds on the routed
+base database. The two revisions differ as listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - ``bwc``
+     - ``bwc_eco``
+   * - ``clk`` period
+     - 1.0500 ns (952.32 MHz)
+     - 1.0173 ns (983.04 MHz)
+   * - ``lite_clk`` period
+     - 2.1000 ns
+     - 2.0345 ns, twice the ``clk`` period
+   * - Setup uncertainty
+     - 31.5 ps on ``clk``, 63 ps on ``lite_clk``
+     - the same
+   * - Port budgets
+     - section 4, at the base periods
+     - section 4, recomputed at the ECO periods
+   * - Hit latency
+     - 6 cycles, 6.30 ns
+     - 6 cycles, 6.10 ns
+   * - Cells
+     - as built by the flow
+     - resized, swapped to SLVT, buffered or moved, on at most 4% of the
+       instances, with SLVT at most 28% of the cells
+   * - Port-register skew limit
+     - 52.5 ps
+     - 50.9 ps, with the clock tree of ``bwc``
+   * - Equivalence
+     - to the RTL
+     - each round to the frozen netlist of ``bwc``, scan included
+
+The pins, outline, macros, clock tree, logic function and the grid on M8 and
+M9 are frozen. The rules of section 2, the pins of section 3, the supply pins
+of section 5 and the chains of section 6 therefore hold for both revisions.
+
+No ECO round has run. The routed base of run 15, timed at the ECO period with
+extracted parasitics, misses setup by 64.6 ps on 10 endpoints, with 164
+distinct cells on the failing paths, 0.14% of its 115,224 placed cells
+(run 15, ``make check-eco-margin``). The measured figures of ``bwc_eco``,
+which are setup and hold slack, port-register skew, power, IR drop and the
+touched and SLVT shares, are given in the runs records once the rounds have
+run.
+
+9. Estimates
+============
+
+The eleven SRAM macros have one typical Liberty view only. Their clock to
+output and setup times carry a 10% derate at every corner, and their power is
+the specification's figure. The figures in the following table rest on these
+models and are therefore estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Why it is an estimate
+   * - Block power, 104.1 mW (run 15 sign-off)
+     - 31 mW of it is the specification's macro power.
+   * - Static IR drop, 2.78% (run 15 sign-off)
+     - It is computed from that power, with the macros' current.
+   * - Setup and hold slack of paths that start or end at a macro pin, in
+       every run and in the Liberty views
+     - The macros' delays are typical values with the 10% derate. The worst
+       setup path of the run 15 sign-off runs between registers.
+   * - Inside budgets from or to a macro pin (Bled-BWC Specification,
+       section 9)
+     - They start from the derated 240 ps clock to output and 55 ps setup.
+   * - Setup at the ECO period, -64.6 ps (run 15)
+     - Its paths through macro pins carry the same derated macro delays.
+
+The pins, outline, port budgets, scan chains and the cycle counts of the
+testbench do not depend on these models.
