@@ -291,9 +291,10 @@ check-placed-fault: $(BUILD)/placed.odb
 signoff-early: $(BUILD)/placed.odb
 	signoff run signoff/$(DESIGN).toml -j 4 --early $(BUILD)/placed.odb
 
-# The full sign-off: the layout to GDS and views, the project's own scripts
-# with their fault cases, and the command. Every step runs, and the target
-# fails if any of them failed.
+# The full sign-off of both revisions: the layout to GDS and views, the
+# project's own scripts with their fault cases, and the command, then the
+# ECO rounds and their sign-off. Every step runs, and the target fails if
+# any of them failed.
 SIGNOFF_SCRIPTS := check-floorplan check-floorplan-fault check-floorplan-gap-fault check-placed check-placed-fault \
                    check-targets-fault check-skew-fault check-skew-routed-fault check-scan-fault xcheck xcheck-selftest
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
@@ -309,6 +310,7 @@ signoff: views
 	$(MAKE) --no-print-directory check-scan $(SIGNOFF_FINAL) || failed="$$failed check-scan"; \
 	$(MAKE) --no-print-directory check-skew $(SIGNOFF_FINAL) || failed="$$failed check-skew"; \
 	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory signoff-eco || failed="$$failed signoff-eco"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 

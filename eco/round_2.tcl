@@ -23,7 +23,8 @@ set vt_from [expr {[env_var_exists_and_non_empty ECO_VT_FROM] ? $::env(ECO_VT_FR
 set vt_to   [expr {[env_var_exists_and_non_empty ECO_VT_TO] ? $::env(ECO_VT_TO) : "SL"}]
 eco_swap_vt slow $vt_from $vt_to 28.0
 set_dont_use [get_lib_cells */*_ASAP7_75t_$vt_to]
-repair_timing -setup -sequence sizeup,buffer -skip_pin_swap -skip_gate_cloning -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup,buffer -skip_pin_swap \
+  -skip_gate_cloning -verbose
 
 set hold_args {}
 append_env_var hold_args HOLD_SLACK_MARGIN -hold_margin 1

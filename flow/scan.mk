@@ -7,6 +7,7 @@ SCAN_DIR      ?= $(BUILD)/scan
 SCAN_ODB      ?= $(RESULTS)/3_place.odb
 SCAN_REPORT   ?= $(REPORTS)/scan_chains.rpt
 SCAN_THREADS  ?= 4
+SCAN_FLAVORS  ?= LVT
 SCAN_OPENROAD  = openroad -no_init -no_splash -exit -threads $(SCAN_THREADS)
 SCAN_MODELS   := tb/cells/ICGx1_ASAP7_75t_L.v model/macros/fakeram_256x128.sv \
                  model/macros/fakeregfile_32x46.sv model/macros/fakeregfile_64x64.sv
@@ -24,7 +25,7 @@ define scan_build
 	mkdir -p $(2)
 	SCAN_ODB=$(1) SCAN_REPORT=$(SCAN_REPORT) SCAN_CHAINS=$(2)/chains.txt SCAN_NETLIST=$(2)/bwc.v \
 	  $(SCAN_OPENROAD) flow/checks/scan_chains.tcl
-	SCAN_CELLS=$(2)/cells.v FLOW_HOME=$(FLOW_HOME) yosys -q -c flow/checks/scan_cells.tcl
+	SCAN_CELLS=$(2)/cells.v SCAN_FLAVORS="$(SCAN_FLAVORS)" FLOW_HOME=$(FLOW_HOME) yosys -q -c flow/checks/scan_cells.tcl
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(SCAN_THREADS) \
 	  --top-module scan_shift_tb -Mdir $(2)/obj -o scan_shift_tb \
 	  $(2)/cells.v $(SCAN_MODELS) $(2)/bwc.v flow/checks/scan_shift_tb.sv \

@@ -16,8 +16,12 @@ related_clocks = [["clk", "lite_clk"]]
 # base's routed database, scan included.
 [files]
 synth = "build/bwc_eco/frozen.v"
-odb   = "build/bwc_eco/final.odb"
+odb   = "build/bwc_eco/$stage.odb"
 gds   = "build/bwc_eco/final.gds"
+
+# Each round's database is proved equivalent on its own, with -D stage=round_N
+[vars]
+stage = "final"
 
 # ----------------------------------------------------------------------------
 # Frozen base

@@ -151,6 +151,8 @@ set fast [lindex $corners end]
 
 lassign [margin $slow max] setup_wns setup_tns setup_failing setup_cells
 set lines [list [list setup $slow $setup_wns $setup_tns $setup_failing]]
+lassign [margin $fast max] wns tns failing
+lappend lines [list setup $fast $wns $tns $failing]
 foreach corner [list $slow $fast] {
   lassign [margin $corner min] wns tns failing
   lappend lines [list hold $corner $wns $tns $failing]

@@ -52,7 +52,7 @@ proc eco_round_close {round before snapshot wires held changes} {
   if {[env_var_exists_and_non_empty DETAIL_PLACEMENT_ARGS]} {
     set place_args $::env(DETAIL_PLACEMENT_ARGS)
   }
-  eco_place $snapshot {*}$place_args
+  eco_place [eco_round_swaps_kept $snapshot] {*}$place_args
 
   # The scan enable nets are routed again with the changed ones, as after
   # the base's repair (DRT-1231 on scan enable pins reached by kept wires)
@@ -67,6 +67,27 @@ proc eco_round_close {round before snapshot wires held changes} {
     dict set after $corner [eco_figures $corner $::env(REPORTS_DIR)/eco_${round}_${corner}_after.rpt]
   }
   eco_report_figures $before $after $violations $changes
+}
+
+# The snapshot with each threshold voltage swap taken in, so that the placer
+# leaves swapped cells where they are. They keep their footprint and wires.
+proc eco_round_swaps_kept {snapshot} {
+  set insts [dict get $snapshot insts]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $insts $name]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    set was    [dict get $insts $name]
+    set entry  [list $master {*}[$inst getLocation] [$inst getOrient]]
+    set strip  {_ASAP7_75t_[A-Z]+$}
+    if {[regsub $strip $master ""] eq [regsub $strip [lindex $was 0] ""] && [lrange $entry 1 end] eq [lrange $was 1 end]} {
+      dict set insts $name $entry
+    }
+  }
+  dict set snapshot insts $insts
+  return $snapshot
 }
 
 # Touched instances of this round and the rounds before, against the budget
