@@ -276,12 +276,13 @@ signoff-early: $(BUILD)/placed.odb
 # ECO rounds and their sign-off. Every step runs, and the target fails if
 # any of them failed.
 SIGNOFF_SCRIPTS := check-floorplan check-floorplan-fault check-floorplan-gap-fault check-placed check-placed-fault \
-                   check-targets-fault check-skew-fault check-skew-routed-fault check-scan-fault xcheck xcheck-selftest
+                   check-targets-fault check-skew-fault check-skew-routed-fault check-scan-fault check-views-fault \
+                   xcheck xcheck-selftest
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS   ?=
 SIGNOFF_FINAL   := TARGETS_ODB=$(BUILD)/final.odb SCAN_ODB=$(BUILD)/final.odb SKEW_ODB=$(BUILD)/final.odb
 
-signoff: views
+signoff: views-bwc
 	@failed=""; \
 	for script in $(SIGNOFF_SCRIPTS); do \
 	  $(MAKE) --no-print-directory $$script || failed="$$failed $$script"; \

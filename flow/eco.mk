@@ -90,7 +90,7 @@ ECO_SCAN         := SCAN_ODB=$(ECO_BUILD)/final.odb SCAN_DIR=$(ECO_BUILD)/scan S
 
 .PHONY: signoff-eco
 
-signoff-eco: eco
+signoff-eco: eco views-eco
 	@failed=""; \
 	for script in eco-checks check-eco-touched-fault check-eco-margin-fault; do \
 	  $(MAKE) --no-print-directory $$script || failed="$$failed $$script"; \
