@@ -83,7 +83,7 @@ project's scripts on the same build. Run records are in
 | SLVT share | at most 15% in the base, 28% cap | 0% | run 13 |
 | Port registers from the mean clock arrival, estimated wires | within 50.8 ps | -27.1 to +28.1 ps | run 15, tree step |
 | lite_clk insertion, extracted, SS | at most 420 ps | 373.7 ps (run 12, estimated: 425.3 ps) | run 15, `make check-skew` on the final database |
-| Scan chains | 16, each in one clock domain, shifting | 16 chains shift (15 of 1,074, one of 87), placed and final netlists | scan check, CI and run 11 |
+| Scan chains | 16, each in one clock domain, shifting | 16 chains shift (three of 1,086, twelve of 1,087, one of 87) | scan check on run 15's final database |
 | Setup at SS, both modes, extracted | met at 952.32 MHz | -31.8 ps (4 endpoints, TNS -56.5 ps); run 12: -81.5 ps | run 15 sign-off |
 | Hold at SS and FF, both modes, extracted | met | +2.7 ps (FF) | run 15 sign-off |
 | Setup at the ECO period, routed base, extracted | cells on failing paths well under 4% | -64.6 ps at 1017.2 ps, 10 endpoints, 164 cells (0.14%) | run 15, `make check-eco-margin` |
