@@ -55,8 +55,19 @@ proc eco_round_close {round before snapshot wires held changes} {
   eco_place [eco_round_swaps_kept $snapshot] {*}$place_args
 
   # The scan enable nets are routed again with the changed ones, as after
-  # the base's repair (DRT-1231 on scan enable pins reached by kept wires)
-  set violations [eco_route $snapshot $wires $::env(REPORTS_DIR)/eco_${round}_drc.rpt changed {SE}]
+  # the base's repair (DRT-1231 on scan enable pins reached by kept wires).
+  # Threshold voltage swaps alone change no net, and then every wire goes
+  # back as it was without a route.
+  if {[llength [eco_changed_nets $snapshot]] > 0} {
+    set violations [eco_route $snapshot $wires $::env(REPORTS_DIR)/eco_${round}_drc.rpt changed {SE}]
+  } else {
+    set block [ord::get_db_block]
+    dict for {name wire} $wires {
+      $wire attach [$block findNet $name]
+    }
+    set violations 0
+    utl::report "No net changed: every wire kept, no route"
+  }
   eco_release_clocks $held
   eco_fill
 
