@@ -77,7 +77,7 @@ POST_ROUTE_SETUP_MARGIN := 30
 POST_ROUTE_HOLD_MARGIN  := 5
 
 $(STAMPS)/post_route: flow/$(DESIGN)/post_route.tcl flow/lib/eco.tcl FORCE
-	$(call stamp_with,$(POST_ROUTE_SETUP_MARGIN) $(POST_ROUTE_HOLD_MARGIN))
+	$(call stamp_with,$(POST_ROUTE_SETUP_MARGIN) $(POST_ROUTE_HOLD_MARGIN) $(POST_ROUTE_ROUNDS))
 
 $(STAMPS)/final: flow/$(DESIGN)/final.tcl FORCE
 	$(stamp)
@@ -145,8 +145,12 @@ $(BUILD)/routed.odb: $(RESULTS)/5_1_grt.odb
 	cp $(RESULTS)/5_2_route.odb $@
 
 # Slew, setup and hold repair on extracted wires, then fill. A round runs in
-# a session of its own; the second runs on the first one's database when
-# the first writes the missed file.
+# a session of its own. With POST_ROUTE_ROUNDS = 2, a second round runs on
+# the first one's database when the first writes the missed file. The base
+# is frozen with one round: the second stopped its route on a scan input pin
+# and did not converge in time (run 16).
+POST_ROUTE_ROUNDS ?= 1
+
 POST_ROUTE_RUN = $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/$(DESIGN)/post_route.tcl \
 	  POST_ROUTE_SDC=$(abspath $(FLOW_SDC)) POST_ROUTE_SETUP_MARGIN=$(POST_ROUTE_SETUP_MARGIN) \
 	  POST_ROUTE_HOLD_MARGIN=$(POST_ROUTE_HOLD_MARGIN) POST_ROUTE_MISSED=$(ROOT)/$(RESULTS)/5_2_route.missed
@@ -154,7 +158,7 @@ POST_ROUTE_RUN = $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/$(DESIGN)/post_route.tcl \
 $(RESULTS)/5_route.odb: $(BUILD)/routed.odb $(STAMPS)/post_route
 	$(POST_ROUTE_RUN) POST_ROUTE_ROUND=1 RUN_LOG_NAME_STEM=5_2_post_route_1 \
 	  ROUTED_ODB=$(ROOT)/$(BUILD)/routed.odb REPAIRED_ODB=$(ROOT)/$(RESULTS)/5_2_route.odb
-	if [ -e $(RESULTS)/5_2_route.missed ]; then \
+	if [ $(POST_ROUTE_ROUNDS) -gt 1 ] && [ -e $(RESULTS)/5_2_route.missed ]; then \
 	  cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_1.odb && \
 	  $(POST_ROUTE_RUN) POST_ROUTE_ROUND=2 RUN_LOG_NAME_STEM=5_2_post_route_2 \
 	    ROUTED_ODB=$(ROOT)/$(RESULTS)/5_2_route_1.odb REPAIRED_ODB=$(ROOT)/$(RESULTS)/5_2_route.odb; \

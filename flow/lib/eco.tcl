@@ -504,13 +504,13 @@ proc eco_route {before wires drc_report {reroute changed} {terms {}}} {
 
   file delete $drc_report
   set arguments  [concat -output_drc $drc_report [eco_route_args]]
-  set violations [eco_detailed_route $arguments $terms]
+  set violations [eco_detailed_route $arguments]
 
   # Rerouted nets can break the antenna rules again
   set antennas [check_antennas]
   for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
     repair_antennas
-    set violations [eco_detailed_route $arguments $terms]
+    set violations [eco_detailed_route $arguments]
     set antennas   [check_antennas]
   }
   utl::report "Detailed route violations: $violations, antenna violations: $antennas"
@@ -519,12 +519,12 @@ proc eco_route {before wires drc_report {reroute changed} {terms {}}} {
 
 # The router stops on a pin without an access point (DRT-1231) where a kept
 # wire leads a router tile to a pin whose access points all lie in the next
-# tile. On this block it was always a scan enable pin of a flip-flop on a net
-# that the repair had not changed (runs 12 and 14). The wires of every net on
-# pins of that name are then removed and the route is repeated, twice at
-# most; after that every signal wire goes and all nets are routed again from
-# their guides. Returns the violations left.
-proc eco_detailed_route {arguments {terms {}}} {
+# tile. The wires of the nets on the failing pins are removed and the route
+# is repeated, three times at most. After that every signal wire goes and all
+# nets are routed again from their guides. Rerouting the 16,389 nets on
+# every scan input pin after one stop on a single one left 60,631 violations
+# (run 16). Returns the violations left.
+proc eco_detailed_route {arguments} {
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
@@ -536,23 +536,33 @@ proc eco_detailed_route {arguments {terms {}}} {
     if {![string match *DRT-1231* "$message $log"]} {
       error $message
     }
-    if {$attempt > 3} {
+    if {$attempt > 4} {
       error "eco: detailed route stopped on a pin without access point after rerouting every net: $message"
     }
 
-    set new {}
-    foreach {all pin} [regexp -all -inline {Pin (\S+) does not have access point} "$message $log"] {
-      set term [lindex [split $pin /] end]
-      if {$term ni $terms && $term ni $new} {
-        lappend new $term
+    set pins  [lsort -unique [regexp -all -inline {[^ ]+(?= does not have access point)} "$message $log"]]
+    set names {}
+    if {$attempt <= 3} {
+      foreach pin $pins {
+        set split [string last / $pin]
+        set inst  [string range $pin 0 [expr {$split - 1}]]
+        set term  [string range $pin [expr {$split + 1}] end]
+        set found [$block findInst $inst]
+        if {$found eq "NULL"} {
+          set found [$block findInst [string map {\\ {}} $inst]]
+        }
+        if {$found eq "NULL"} {
+          continue
+        }
+        set iterm [$found findITerm $term]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          lappend names [[$iterm getNet] getName]
+        }
       }
     }
-    if {$attempt < 3 && [llength $new] > 0} {
-      lappend terms {*}$new
-      set names [eco_nets_on_terms $new]
-      utl::warn FLW 903 "Detailed route stopped on a pin without access ([join $new {, }]): rerouting the [llength $names] nets on such pins"
+    if {[llength $names] > 0} {
+      utl::warn FLW 903 "Detailed route stopped on a pin without access ([join $pins {, }]): rerouting its [llength $names] nets"
     } else {
-      set names {}
       foreach net [$block getNets] {
         if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
           lappend names [$net getName]
