@@ -30,6 +30,7 @@ Run  What                    Stage        WNS (ps)   TNS (ps)      Hold    Overf
 13   selects early, tree     repaired     -36        -76           +13.1   0          0      n/a        13_select_registers.rst
 14   trunk registers, tree   routed       -65        -175          -6.4    0          0      n/a        14_trunk_registers.rst
 15   clean build, SE nets    GDS          -32        -57           +2.7    0          0      15,499     15_clean_build.rst
+16   second repair round     stopped      n/a        n/a           n/a     0          n/a    n/a        16_second_repair_round.rst
 ===  ======================  ===========  =========  ============  ======  =========  =====  =========  ===================================
 
 Hold, global route overflow and DRC are judged from the clock tree, the
