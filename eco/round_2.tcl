@@ -18,10 +18,22 @@ lassign [eco_round_edits] held snapshot wires
 
 # Swaps to SLVT first, which keep the footprint, then sizing and buffers on
 # what is left. The resizer is kept off SLVT, which only the swaps may add
-# within the specification's 28%.
+# within the specification's 28%. Swaps keep every wire, so they reach the
+# same margin as the resizer without a route, and they stop at 3% of the
+# instances touched in all rounds, leaving the rest of the 4% to the
+# resizer.
 set vt_from [expr {[env_var_exists_and_non_empty ECO_VT_FROM] ? $::env(ECO_VT_FROM) : "L"}]
 set vt_to   [expr {[env_var_exists_and_non_empty ECO_VT_TO] ? $::env(ECO_VT_TO) : "SL"}]
-eco_swap_vt slow $vt_from $vt_to 28.0
+
+set stream [open $::env(ECO_TOUCHED)]
+set instances [lindex [gets $stream] 1]
+set touched 0
+while {[gets $stream line] >= 0} {
+  incr touched
+}
+close $stream
+set most [expr {int(0.03 * $instances) - $touched}]
+eco_swap_vt slow $vt_from $vt_to 28.0 $::env(ECO_SETUP_MARGIN) $most
 set_dont_use [get_lib_cells */*_ASAP7_75t_$vt_to]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup,buffer -skip_pin_swap \
   -skip_gate_cloning -verbose

@@ -215,10 +215,11 @@ proc eco_begin_edits {} {
   return $wires
 }
 
-# Cells on the failing setup paths of one corner take the faster threshold
-# voltage of the same cell, worst path first, while that flavor stays within
-# its share of all standard cells. Returns the number of cells swapped.
-proc eco_swap_vt {corner from to share} {
+# Cells on the setup paths of one corner with less than margin ps of slack
+# take the faster threshold voltage of the same cell, worst path first, while
+# that flavor stays within its share of all standard cells and the swaps
+# within most. Returns the number of cells swapped.
+proc eco_swap_vt {corner from to share margin most} {
   set block [ord::get_db_block]
   set cells 0
   set fast  0
@@ -234,7 +235,7 @@ proc eco_swap_vt {corner from to share} {
   set limit [expr {int(floor($share * $cells / 100.0))}]
 
   set swapped 0
-  foreach path [find_timing_paths -path_delay max -scenes $corner -slack_max 0 \
+  foreach path [find_timing_paths -path_delay max -scenes $corner -slack_max $margin \
                   -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
     foreach point [get_property $path points] {
       set iterm [sta::sta_to_db_pin [get_property $point pin]]
@@ -250,8 +251,8 @@ proc eco_swap_vt {corner from to share} {
       if {$lib_cell eq "" || [[ord::get_db] findMaster $target] eq "NULL"} {
         continue
       }
-      if {$fast >= $limit} {
-        utl::report "Threshold voltage swaps: $swapped, $to cells at the limit of $limit"
+      if {$fast >= $limit || $swapped >= $most} {
+        utl::report "Threshold voltage swaps: $swapped, $to cells $fast, at the limit of $limit cells or $most swaps"
         return $swapped
       }
       replace_cell [get_cells [$inst getName]] $lib_cell
