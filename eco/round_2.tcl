@@ -38,9 +38,9 @@ set_dont_use [get_lib_cells */*_ASAP7_75t_$vt_to]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup,buffer -skip_pin_swap \
   -skip_gate_cloning -verbose
 
-set hold_args {}
-append_env_var hold_args HOLD_SLACK_MARGIN -hold_margin 1
-repair_timing -hold {*}$hold_args -verbose
+# Hold only where the round broke it. The flow's 15 ps margin would buffer
+# thousands of met endpoints of the base, each a net to route again.
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 set changes [eco_report_changes $snapshot]
 eco_round_budget $snapshot $changes

@@ -11,9 +11,11 @@ ECO_TCL    := flow/lib/eco.tcl flow/lib/eco_round.tcl flow/constraints/$(DESIGN)
 # The resizer times the nets it changes on estimated wires, which read about
 # 30 ps better than rerouted and extracted ones in the post-route repair
 ECO_SETUP_MARGIN := 30
+ECO_HOLD_MARGIN  := 0
 
 # The rounds swap LVT cells for SLVT ones, so both flavors are loaded
-ECO_RUN = $(ORFS) run ASAP7_USE_VT="LVT SLVT" ECO_SDC="$(ECO_SDC)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+ECO_RUN = $(ORFS) run ASAP7_USE_VT="LVT SLVT" ECO_SDC="$(ECO_SDC)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+          ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 
 .PHONY: eco eco-checks
 
@@ -33,7 +35,7 @@ $(ECO_BUILD)/frozen.v: $(BUILD)/final.odb
 
 # A round restarts when its script's content changes, as the base's stages do
 $(ECO_STAMPS)/round_%: eco/round_%.tcl $(ECO_TCL) FORCE
-	$(call stamp_with,$(ECO_SETUP_MARGIN))
+	$(call stamp_with,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
 
 $(ECO_BUILD)/round_1.odb: $(BUILD)/final.odb $(ECO_STAMPS)/round_1 | $(ECO_BUILD)/frozen.v
 	$(ECO_RUN) RUN_SCRIPT=$(ROOT)/eco/round_1.tcl RUN_LOG_NAME_STEM=eco_round_1 \
