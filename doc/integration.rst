@@ -14,7 +14,8 @@ setup at SS in ``func`` by 31.8 ps on 4 of 34,225 endpoints (56.5 ps in all),
 on the section-table read from ``u_window.head_low`` to
 ``u_probe.decide_section``. Every other group of that run passed, apart from
 two rows of the pending list that had nothing left under them and have since
-been removed. No ECO round of ``bwc_eco`` has run. Each measured figure
+been removed. The first ECO round of ``bwc_eco`` ran, but its route did not
+end clean (run 17), so ``bwc_eco`` has no final database yet. Each measured figure
 below names the run that gave it. The figures of ``bwc_eco`` are given in the
 runs records once its rounds have run.
 
@@ -371,23 +372,35 @@ chains in the netlist of a database and shifts through every one of them. The
 =================
 
 ``make views`` builds the views in the following table from the final routed
-database of ``bwc``.
+database of each revision, ``bwc`` and ``bwc_eco``, into its build folder.
 
 =============  ==============================================================
 View           Content
 =============  ==============================================================
 GDS            layout of the block
 LEF            abstract with pins, obstructions and the power grid pins
-Liberty        timing model at the SS and FF corners
+Liberty        timing model at the SS, TT and FF corners, each written in
+               an OpenROAD session with only that corner loaded
 Netlist        gate-level Verilog with scan, without tap, filler and decap
                cells
-SPEF           extracted parasitics at the SS and FF corners
+SPEF           extracted parasitics, one file per corner
 SDC            constraints for ``func`` and for ``shift``
 =============  ==============================================================
 
-No TT Liberty model is built, and the views of run 15 were not read back. For ``bwc_eco``, ``make eco`` is written to give the final database
-and GDS of the last round, and it has not run. The repository does not yet
-build LEF, Liberty, netlist, SPEF or SDC views of ``bwc_eco``.
+The kit has one OpenRCX rules file, so the SPEF of every corner is the same
+extraction. The timing models give VDD and VSS as plain input pins without
+timing arcs.
+
+``make check-views`` reads each revision's views back in a fresh session. It
+reads the LEF abstract with the kit's technology LEF and the three Liberty
+models, and holds the Liberty pins and the netlist's ports to the LEF pins.
+It also counts the clock-to-output, setup and hold arcs, checks each model's
+supply voltage and finds both clocks in each SDC file. The views of ``bwc``
+were built from run 15's final database and read back in this way: every
+one of the 42 items passed (1,852 signal pins, 1,128 clock-to-output arcs and
+688 setup and hold arcs at each corner). GDS and SPEF are written but not
+read back. No view of ``bwc_eco`` exists yet, because its rounds have not
+given a final database (run 17).
 
 8. Revisions
 ============
@@ -432,10 +445,12 @@ The pins, outline, macros, clock tree, logic function and the grid on M8 and
 M9 are frozen. The rules of section 2, the pins of section 3, the supply pins
 of section 5 and the chains of section 6 therefore hold for both revisions.
 
-No ECO round has run. The routed base of run 15, timed at the ECO period with
-extracted parasitics, misses setup by 64.6 ps on 10 endpoints, with 164
-distinct cells on the failing paths, 0.14% of its 115,224 placed cells
-(run 15, ``make check-eco-margin``). The measured figures of ``bwc_eco``,
+The routed base of run 15, timed at the ECO period with extracted
+parasitics, misses setup by 64.6 ps on 10 endpoints, with 164 distinct cells
+on the failing paths, 0.14% of its 115,224 placed cells (run 15,
+``make check-eco-margin``). Round 1 resized 224 cells and took the worst
+setup slack to -41.0 ps, and its netlist was proved equivalent to the frozen
+one, but its route left 1,711 violations (run 17). Round 2 has not run. The measured figures of ``bwc_eco``,
 which are setup and hold slack, port-register skew, power, IR drop and the
 touched and SLVT shares, are given in the runs records once the rounds have
 run.

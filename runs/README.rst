@@ -31,10 +31,12 @@ Run  What                    Stage        WNS (ps)   TNS (ps)      Hold    Overf
 14   trunk registers, tree   routed       -65        -175          -6.4    0          0      n/a        14_trunk_registers.rst
 15   clean build, SE nets    GDS          -32        -57           +2.7    0          0      15,499     15_clean_build.rst
 16   second repair round     stopped      n/a        n/a           n/a     0          n/a    n/a        16_second_repair_round.rst
+17   ECO round 1, sizing     routed       -41        -526          +2.5    0          1,711  n/a        17_eco_round_1.rst
 ===  ======================  ===========  =========  ============  ======  =========  =====  =========  ===================================
 
 Hold, global route overflow and DRC are judged from the clock tree, the
-global route and the detailed route on.
+global route and the detailed route on. Run 17 is timed at the ECO period of
+1017.25 ps, and its hold figure is at FF.
 
 2. RTL freeze
 =============

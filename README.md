@@ -8,8 +8,8 @@ and sends each weight vector to the beamformer in two 1,024-bit beats exactly
 six cycles after the delivery request. It holds 128 beams in eight
 256x128 SRAMs, with two 32x46 tag register files and a 64x64 lookahead
 window. The block is one flat level, `bwc`, in ASAP7 at 952.32 MHz. The
-revision `bwc_eco` at 983.04 MHz has its ECO scripts and configuration, but
-no round has run.
+revision `bwc_eco` at 983.04 MHz is reached by timing ECO rounds on the
+routed base; its first round has run, and it has no final database yet.
 
 ![Layout of bwc, run 15](runs/final_layout.png)
 
@@ -41,23 +41,27 @@ mutants, gate-level simulation, power, IR, DRC, LVS, routing, structure,
 crossings, constraints and clocks. See
 [runs/15_clean_build.rst](runs/15_clean_build.rst).
 
-Run 15 got past the stop that left run 14 without a final database: the
-repair after routing now routes the 1,031 scan enable nets again with the
-nets that it changed. The router made no stop on a pin without access
-point (DRT-1231), and it converged in 54 minutes with no marker. Setup is
--31.8 ps after one repair round. The second round stopped on an estimator
-error (EST-0104), so each round now runs in an OpenROAD session of its own
-(commit 3eff621). That second round has not run yet. The post-route route
-peaked at 46.0 GB of the machine's 47 GB.
+The base is frozen at run 15's final database. A second post-route repair
+round, now in an OpenROAD session of its own, stopped its detailed route on
+a scan input pin without access point, and the handler's answer, a reroute
+of all 16,389 scan input nets, did not converge (run 16). The handler now
+reroutes only the failing pins' nets, and the base keeps one round
+(commit 3c81cc0). Three fixes of the setup miss have been run: the repair
+on the routed database (run 12, -81.5 ps), the read's selects registered a
+cycle ahead in the RTL and clocked early (run 13, -36.1 ps), and the repair
+to a 30 ps margin (runs 14 and 15, -31.8 ps). What limits it is that the
+repair times its changed nets on estimated wires, and these read about
+30 ps better than the rerouted and extracted result.
 
-Three fixes of the setup miss have been run: the repair on the routed
-database (run 12, -81.5 ps), the read's selects registered a cycle ahead in
-the RTL and clocked early (run 13, -36.1 ps), and the repair to a 30 ps
-margin with a second round (runs 14 and 15, -31.8 ps). What limits it is
-that the repair times its changed nets on estimated wires, and these read
-about 30 ps better than the rerouted and extracted result. The routed base
-timed at the ECO period misses by 64.6 ps on 10 endpoints, with 164 cells
-(0.14%) on the failing paths. The timing ECO to 983.04 MHz has not run.
+ECO round 1 (run 17, sizing only) took setup at the ECO period from -64.6 ps
+to -41.0 ps at SS, with 224 cells resized (0.19% touched, no SLVT), and
+the sign-off command proved its netlist equivalent to the frozen one. Its
+route stopped on the same scan input pin as run 16, and the route repeated
+in the same session kept 1,711 violations, so round 2 (threshold voltage
+swaps, buffers and hold) and the sign-off of `bwc_eco` have not run. The
+hand-off views of `bwc` (GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF,
+SDC per mode) were built from run 15's final database and read back by
+`make check-views` with every item passed.
 
 The measured results are compared with the targets in the following table.
 Figures marked CI come from `.ci/run` (`make ci`) on a clean clone of
@@ -93,7 +97,10 @@ project's scripts on the same build. Run records are in
 | Static IR drop | at most 3% per rail | 2.78% worst rail | run 15 sign-off |
 | DRC, LVS and routing | no class beyond a stock block's, no marker | pass | run 15 sign-off |
 | Power, func workload | reported | 104.1 mW | run 15 sign-off |
-| Timing ECO to 983.04 MHz | within 28% SLVT and 4% of instances | scripts written, no round run | open |
+| Timing ECO round 1, setup at 983.04 MHz, SS | met | -41.0 ps, 60 endpoints; route left 1,711 violations | run 17, `make check-eco-margin` |
+| Timing ECO round 1, touched and SLVT | at most 4% and 28% | 0.19% and 0.0% | run 17, `make check-eco-touched` |
+| Timing ECO round 1, equivalence with the frozen netlist | equivalent | pass, 6 of 6 items | run 17, sign-off command `equiv` |
+| Timing ECO to 983.04 MHz, sign-off | SIGNOFF PASS | not run; round 2 not run | open |
 
 The open items and their figures are listed in `signoff/pending`. The
 testbench has no failing run, so `tb/pending` does not exist.
