@@ -29,17 +29,17 @@ command at every level counts as sign-off. The block is one flat level, so
 its sign-off timing is the flat timing.
 
 The last recorded sign-off run read run 15's final database (RTL 3deabb5,
-flow of commit 2d59cc1, built from an empty build folder; figures in
-`runs/signoff.csv` from commit 6de6ba3) and gave `SIGNOFF FAIL`. One class
-still misses: setup at SS in func, by 31.8 ps on 4 of 34,225 endpoints
-(56.5 ps in all), on the section-table read from `u_window.head_low` to
-`u_probe.decide_section`. That miss is listed in `signoff/pending`. The
-other two failed groups only asked for the slew and clock-slew rows of
-`signoff/pending` to be removed, since nothing failed under them any more;
-they are removed. Everything else passed: equivalence, bench, coverage,
+flow of commit 2d59cc1, built from an empty build folder) at commit b8e5cbd
+with the current `signoff/pending` and gave `SIGNOFF OPEN`: 27 checks
+passed and one is open. Setup at SS in func misses by 31.8 ps on 4 of
+34,225 endpoints (56.5 ps in all), on the section-table read from
+`u_window.head_low` to `u_probe.decide_section`, and that miss is listed in
+`signoff/pending`. Everything else passed: equivalence, bench, coverage,
 mutants, gate-level simulation, power, IR, DRC, LVS, routing, structure,
-crossings, constraints and clocks. See
-[runs/15_clean_build.rst](runs/15_clean_build.rst).
+crossings, constraints, slew and clocks. Its figures in `runs/signoff.csv`
+are the same as those of the run 15 sign-off at commit 6de6ba3, which gave
+`SIGNOFF FAIL` only because two rows of the pending list had nothing left
+under them. See [runs/15_clean_build.rst](runs/15_clean_build.rst).
 
 The base is frozen at run 15's final database. A second post-route repair
 round, now in an OpenROAD session of its own, stopped its detailed route on
@@ -66,8 +66,10 @@ SDC per mode) were built from run 15's final database and read back by
 The measured results are compared with the targets in the following table.
 Figures marked CI come from `.ci/run` (`make ci`) on a clean clone of
 commit 8411273, with HOME unset (RTL as of commit 3deabb5, 31 minutes,
-exit 0). Figures marked
-run 15 sign-off come from the sign-off run on run 15's final database
+exit 0). `.ci/run` was run again on a clean clone of commit eafa85a with
+HOME unset (31 minutes). Every check printed its pass line and the log shows
+no failing make target, but that run's exit status was not captured.
+Figures marked run 15 sign-off come from the sign-off run on run 15's final database
 described above, and those marked run 15 from the flow's reports and the
 project's scripts on the same build. Run records are in
 [runs/](runs/README.rst).
