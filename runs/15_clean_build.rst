@@ -173,3 +173,14 @@ database (``make picture``).
   was carried on by hand as described above.
 - Views: no TT Liberty model, and the views were not read back.
 - The timing ECO rounds to 983.04 MHz have not run.
+
+Later runs on this database
+===========================
+
+The second post-route round stopped in its route (run 16), and the base is
+frozen at this run's final database. A full sign-off run on it at commit
+b8e5cbd, with the pending list updated, gave ``SIGNOFF OPEN`` with 27 checks
+passed and setup the only open one, and recorded the same figures. The views
+were built again with a TT model by ``make views-bwc`` and read back by
+``make check-views``, with all 42 items passed. ECO round 1 started from this
+database (run 17).
