@@ -130,7 +130,7 @@ Hold, worst (FF)               +5.6 ps         +2.7 ps
 Pins over the 320 ps slew      17              0
 Clock-pin slew at TT           65.1 ps         42.0 ps (worst)
 Port registers from the mean   33.1 ps         44.5 ps (limit 52.5)
-Static IR drop, worst rail    2.78%           2.78%
+Static IR drop, worst rail     2.78%           2.78%
 Power, func workload           103.6 mW        104.1 mW
 Placed cells                   n/a             115,224
 =============================  ==============  ==============
