@@ -660,15 +660,15 @@ it, the largest drop along a strap is J p r L^2 / 8. The resistances are the
 extraction rules' sheet values (about 0.46 ohm per square on M5, 0.38 on M6,
 0.40 on M7 to M9). The following table gives the drop of each layer.
 
-========  ========  ========  ===========  ==========  ===========
-Layer     Width     Pitch     Fed every    r           Drop
-========  ========  ========  ===========  ==========  ===========
-M1, M2    0.018 um  rows      5.4 um       46 ohm/um   0.2 mV
-M5        0.12 um   5.4 um    5.4 um       3.9 ohm/um  0.3 mV
-M6        0.288 um  5.4 um    10.8 um      1.3 ohm/um  0.3 mV
-M7        0.544 um  10.8 um   10.8 um      0.7 ohm/um  0.4 mV
-M8        1.6 um    10.8 um   21.6 um      0.25 ohm/um 0.5 mV
-========  ========  ========  ===========  ==========  ===========
+========  ========  ========  ===========  ===========  ===========
+Layer     Width     Pitch     Fed every    r            Drop
+========  ========  ========  ===========  ===========  ===========
+M1, M2    0.018 um  rows      5.4 um       46 ohm/um    0.2 mV
+M5        0.12 um   5.4 um    5.4 um       3.9 ohm/um   0.3 mV
+M6        0.288 um  5.4 um    10.8 um      1.3 ohm/um   0.3 mV
+M7        0.544 um  10.8 um   10.8 um      0.7 ohm/um   0.4 mV
+M8        1.6 um    10.8 um   21.6 um      0.25 ohm/um  0.5 mV
+========  ========  ========  ===========  ===========  ===========
 
 The straps add about 2 mV of drop across the logic. The vias and the joins to
 the macros add the rest. In run 11, the grid had M7 and M8 at 21.6 um (about
