@@ -25,14 +25,8 @@ lassign [eco_round_edits] held snapshot wires
 set vt_from [expr {[env_var_exists_and_non_empty ECO_VT_FROM] ? $::env(ECO_VT_FROM) : "L"}]
 set vt_to   [expr {[env_var_exists_and_non_empty ECO_VT_TO] ? $::env(ECO_VT_TO) : "SL"}]
 
-set stream [open $::env(ECO_TOUCHED)]
-set instances [lindex [gets $stream] 1]
-set touched 0
-while {[gets $stream line] >= 0} {
-  incr touched
-}
-close $stream
-set most [expr {int(0.03 * $instances) - $touched}]
+lassign [eco_read_touched $::env(ECO_TOUCHED)] instances touched
+set most [expr {int(0.03 * $instances) - [dict size $touched]}]
 eco_swap_vt slow $vt_from $vt_to 28.0 $::env(ECO_SETUP_MARGIN) $most
 set_dont_use [get_lib_cells */*_ASAP7_75t_$vt_to]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup,buffer -skip_pin_swap \

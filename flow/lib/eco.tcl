@@ -348,6 +348,19 @@ proc eco_report_changes {before} {
   return $changes
 }
 
+# The frozen design's instance count and the touched instances, from a list
+# that eco_touch_budget wrote
+proc eco_read_touched {file} {
+  set stream  [open $file]
+  set base    [lindex [gets $stream] 1]
+  set touched [dict create]
+  while {[gets $stream line] >= 0} {
+    dict set touched $line 1
+  }
+  close $stream
+  return [list $base $touched]
+}
+
 # Instances touched by this round and the earlier ones, against a share of
 # the frozen design's instance count. The earlier rounds' list, if any, is
 # read from previous, whose first line holds that count, and the updated list
@@ -356,12 +369,7 @@ proc eco_touch_budget {before changes previous file share} {
   set base    [dict size [dict get $before insts]]
   set touched [dict create]
   if {$previous ne ""} {
-    set stream [open $previous]
-    set base   [lindex [gets $stream] 1]
-    while {[gets $stream line] >= 0} {
-      dict set touched $line 1
-    }
-    close $stream
+    lassign [eco_read_touched $previous] base touched
   }
   foreach kind {added resized moved removed} {
     foreach name [dict get $changes $kind] {
