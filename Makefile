@@ -79,6 +79,16 @@ POST_ROUTE_HOLD_MARGIN  := 5
 $(STAMPS)/post_route: flow/$(DESIGN)/post_route.tcl flow/lib/eco.tcl FORCE
 	$(call stamp_with,$(POST_ROUTE_SETUP_MARGIN) $(POST_ROUTE_HOLD_MARGIN) $(POST_ROUTE_ROUNDS))
 
+# Threshold voltage swaps on extracted wires after the repair: cells on
+# paths with less than this many ps of setup slack at SS go to SLVT, unless
+# their output has less than the guard of hold slack, up to the base's share
+SWAP_SETUP_MARGIN := 20
+SWAP_HOLD_GUARD   := 10
+SWAP_SLVT_PCT     := 15
+
+$(STAMPS)/swap: flow/$(DESIGN)/swap.tcl flow/lib/eco.tcl FORCE
+	$(call stamp_with,$(SWAP_SETUP_MARGIN) $(SWAP_HOLD_GUARD) $(SWAP_SLVT_PCT))
+
 $(STAMPS)/final: flow/$(DESIGN)/final.tcl FORCE
 	$(stamp)
 
@@ -155,7 +165,7 @@ POST_ROUTE_RUN = $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/$(DESIGN)/post_route.tcl \
 	  POST_ROUTE_SDC=$(abspath $(FLOW_SDC)) POST_ROUTE_SETUP_MARGIN=$(POST_ROUTE_SETUP_MARGIN) \
 	  POST_ROUTE_HOLD_MARGIN=$(POST_ROUTE_HOLD_MARGIN) POST_ROUTE_MISSED=$(ROOT)/$(RESULTS)/5_2_route.missed
 
-$(RESULTS)/5_route.odb: $(BUILD)/routed.odb $(STAMPS)/post_route
+$(BUILD)/repaired.odb: $(BUILD)/routed.odb $(STAMPS)/post_route
 	$(POST_ROUTE_RUN) POST_ROUTE_ROUND=1 RUN_LOG_NAME_STEM=5_2_post_route_1 \
 	  ROUTED_ODB=$(ROOT)/$(BUILD)/routed.odb REPAIRED_ODB=$(ROOT)/$(RESULTS)/5_2_route.odb
 	if [ $(POST_ROUTE_ROUNDS) -gt 1 ] && [ -e $(RESULTS)/5_2_route.missed ]; then \
@@ -163,14 +173,25 @@ $(RESULTS)/5_route.odb: $(BUILD)/routed.odb $(STAMPS)/post_route
 	  $(POST_ROUTE_RUN) POST_ROUTE_ROUND=2 RUN_LOG_NAME_STEM=5_2_post_route_2 \
 	    ROUTED_ODB=$(ROOT)/$(RESULTS)/5_2_route_1.odb REPAIRED_ODB=$(ROOT)/$(RESULTS)/5_2_route.odb; \
 	fi
-	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(RESULTS)/5_2_route.odb $@
+
+# From the swaps on, the design holds SLVT cells, so every later step loads
+# both flavors
+FINAL_VT := LVT SLVT
+
+# The swaps write the flow's routed database, which fill takes next
+$(RESULTS)/5_route.odb: $(BUILD)/repaired.odb $(STAMPS)/swap
+	$(ORFS) ASAP7_USE_VT="$(FINAL_VT)" run RUN_SCRIPT=$(ROOT)/flow/$(DESIGN)/swap.tcl RUN_LOG_NAME_STEM=5_2_swap \
+	  SWAP_IN=$(ROOT)/$(BUILD)/repaired.odb SWAP_OUT=$(ROOT)/$(RESULTS)/5_2_route.odb SWAP_SDC=$(abspath $(FLOW_SDC)) \
+	  SWAP_SETUP_MARGIN=$(SWAP_SETUP_MARGIN) SWAP_HOLD_GUARD=$(SWAP_HOLD_GUARD) SWAP_SLVT_PCT=$(SWAP_SLVT_PCT)
+	$(ORFS) ASAP7_USE_VT="$(FINAL_VT)" do-5_3_fillcell do-5_route do-5_route.sdc
 
 final gds: $(BUILD)/final.gds
 
 # The sign-off run reads synth.v beside the GDS. It follows 1_synth.odb, which
 # already restarts the stages in between, so its date does not count here.
 $(BUILD)/final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final | $(BUILD)/synth.v
-	$(ORFS) do-finish do-gds
+	$(ORFS) ASAP7_USE_VT="$(FINAL_VT)" do-finish do-gds
 	cp $(RESULTS)/6_final.odb $(BUILD)/final.odb
 	cp $(RESULTS)/6_final.gds $@
 
@@ -210,7 +231,7 @@ check-floorplan: $(BUILD)/placed.odb
 # Port registers within 5% of the ECO period of the mean arrival, and the
 # insertion delay within 40% of the core period
 SKEW_ODB  ?= $(RESULTS)/4_cts.odb
-SKEW_RUN   = $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/checks/port_skew.tcl SKEW_SDC=$(abspath $(FLOW_SDC)) \
+SKEW_RUN   = $(ORFS) ASAP7_USE_VT="$(FINAL_VT)" run RUN_SCRIPT=$(ROOT)/flow/checks/port_skew.tcl SKEW_SDC=$(abspath $(FLOW_SDC)) \
              SKEW_LIMIT_PS=50.8 SKEW_INSERTION_PS=420
 
 # A routed database is extracted with OpenRCX, an earlier one estimated from
@@ -284,7 +305,8 @@ SIGNOFF_SCRIPTS := check-floorplan check-floorplan-fault check-floorplan-gap-fau
                    xcheck xcheck-selftest
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS   ?=
-SIGNOFF_FINAL   := TARGETS_ODB=$(BUILD)/final.odb SCAN_ODB=$(BUILD)/final.odb SKEW_ODB=$(BUILD)/final.odb
+SIGNOFF_FINAL   := TARGETS_ODB=$(BUILD)/final.odb SCAN_ODB=$(BUILD)/final.odb SKEW_ODB=$(BUILD)/final.odb \
+                   SCAN_FLAVORS="$(FINAL_VT)"
 
 signoff: views-bwc
 	@failed=""; \

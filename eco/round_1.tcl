@@ -1,7 +1,12 @@
 # ============================================================================
 # round_1.tcl
-# Timing ECO round 1: sizing on the failing paths
+# Timing ECO round 1: threshold voltage swaps on the failing paths
 # ============================================================================
+# A swap keeps the footprint, the pins and every wire, so this round is timed
+# on the extracted parasitics of its input throughout and needs no route.
+# Sizing and buffering come in round 2, on what is left, since their nets
+# must be routed again: the routes of runs 16 and 17, after sizing, stopped
+# on a scan input pin without an access point and did not converge.
 
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -10,21 +15,17 @@ source $::env(FLOW_LIB_DIR)/eco_round.tcl
 
 set before [eco_round_open round_1]
 
-# Sizing
-lassign [eco_round_edits] held snapshot wires
+set held     [eco_hold_clocks]
+set snapshot [eco_snapshot]
 
-# SLVT comes only from the swaps of the next round, within the
-# specification's 28%
-set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
-
-# The resizer times the nets it changes on estimated wires, which read about
-# 30 ps better than the same nets rerouted and extracted (post-route repair,
-# runs 13 to 15), so it aims that far beyond the period
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup,sizedown \
-  -skip_vt_swap -skip_crit_vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering \
-  -skip_buffer_removal -verbose
+# LVT to SLVT on the paths below the margin at SS, within the
+# specification's 28% of the cells, and stopping at 3% of the instances
+# touched, which leaves the rest of the 4% to round 2
+set most [expr {int(0.03 * [dict size [dict get [eco_round_cells $snapshot] insts]])}]
+eco_swap_vt slow L SL 28.0 $::env(ECO_SWAP_MARGIN) $most $::env(ECO_HOLD_GUARD)
+eco_release_clocks $held
 
 set changes [eco_report_changes $snapshot]
 eco_round_budget $snapshot $changes
 
-eco_round_close round_1 $before $snapshot $wires $held $changes
+eco_round_close_kept round_1 $before $snapshot $changes

@@ -1,6 +1,7 @@
 # ============================================================================
 # round_2.tcl
-# Timing ECO round 2: Vt swaps, then buffering
+# Timing ECO round 2: sizing and buffering, then hold, where round 1 left a
+# miss
 # ============================================================================
 
 source $::env(PLATFORM_TCL)
@@ -10,52 +11,38 @@ source $::env(FLOW_LIB_DIR)/eco_round.tcl
 
 set before [eco_round_open round_2]
 
-# ----------------------------------------------------------------------------
-# Vt swaps and buffering
-# ----------------------------------------------------------------------------
-
-lassign [eco_round_edits] held snapshot wires
-
-# Swaps to SLVT first, which keep the footprint, then sizing and buffers on
-# what is left. The resizer is kept off SLVT, which only the swaps may add
-# within the specification's 28%. Swaps keep every wire, so they reach the
-# same margin as the resizer without a route, and they stop at 3% of the
-# instances touched in all rounds, leaving the rest of the 4% to the
-# resizer.
-set vt_from [expr {[env_var_exists_and_non_empty ECO_VT_FROM] ? $::env(ECO_VT_FROM) : "L"}]
-set vt_to   [expr {[env_var_exists_and_non_empty ECO_VT_TO] ? $::env(ECO_VT_TO) : "SL"}]
-
-lassign [eco_read_touched $::env(ECO_TOUCHED)] instances touched
-set most [expr {int(0.03 * $instances) - [dict size $touched]}]
-eco_swap_vt slow $vt_from $vt_to 28.0 $::env(ECO_SETUP_MARGIN) $most
-set_dont_use [get_lib_cells */*_ASAP7_75t_$vt_to]
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup,buffer -skip_pin_swap \
-  -skip_gate_cloning -verbose
-
-# Hold only where the round broke it. The flow's 15 ps margin would buffer
-# thousands of met endpoints of the base, each a net to route again.
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-
-set changes [eco_report_changes $snapshot]
-eco_round_budget $snapshot $changes
-
-# SLVT share of the cells
-set cells 0
-set slvt  0
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] ne "CORE"} {
-    continue
-  }
-  incr cells
-  if {[string match *_ASAP7_75t_$vt_to [$master getName]]} {
-    incr slvt
+# The round edits only where setup or hold fails at the ECO period in a
+# corner. Otherwise its database is its input, and no net is routed again.
+set failing {}
+foreach corner $::env(CORNERS) {
+  if {[dict get $before $corner wns] < 0 || [dict get $before $corner hold] < 0} {
+    lappend failing $corner
   }
 }
-set share [expr {100.0 * $slvt / $cells}]
-utl::report [format "SLVT cells %d of %d, %.1f%%" $slvt $cells $share]
-if {$share > 28.0} {
-  error [format "eco: SLVT share %.1f%% above 28%%" $share]
-}
 
-eco_round_close round_2 $before $snapshot $wires $held $changes
+if {[llength $failing] == 0} {
+  utl::report "Setup and hold met at the ECO period in every corner: no edit"
+  set snapshot [eco_snapshot]
+  set changes  [eco_report_changes $snapshot]
+  eco_round_budget $snapshot $changes
+  eco_round_close_kept round_2 $before $snapshot $changes
+} else {
+  utl::report "Setup or hold fails at the ECO period in [join $failing {, }]: sizing, buffering and hold repair"
+  lassign [eco_round_edits] held snapshot wires
+
+  # The resizer stays off SLVT, which only round 1's swaps add. It times the
+  # nets that it changes on estimated wires, which read about 30 ps better
+  # than the same nets rerouted and extracted (post-route repair, runs 13 to
+  # 15), so it aims that far beyond the period.
+  set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup,buffer -skip_pin_swap \
+    -skip_gate_cloning -skip_vt_swap -skip_crit_vt_swap -verbose
+
+  # Hold only where the round broke it. The flow's 15 ps margin would buffer
+  # thousands of met endpoints of the base, each a net to route again.
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+  set changes [eco_report_changes $snapshot]
+  eco_round_budget $snapshot $changes
+  eco_round_close round_2 $before $snapshot $wires $held $changes
+}

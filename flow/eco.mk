@@ -13,9 +13,17 @@ ECO_TCL    := flow/lib/eco.tcl flow/lib/eco_round.tcl flow/constraints/$(DESIGN)
 ECO_SETUP_MARGIN := 30
 ECO_HOLD_MARGIN  := 0
 
+# Swaps keep every wire, so round 1 times them on the extracted parasitics,
+# which read as sign-off does (the ECO-period figures of run 15 against its
+# sign-off, within 0.1 ps once the period is accounted for), and aims 10 ps
+# past the period. A cell whose output has under 10 ps of hold slack keeps
+# its flavor.
+ECO_SWAP_MARGIN  := 10
+ECO_HOLD_GUARD   := 10
+
 # The rounds swap LVT cells for SLVT ones, so both flavors are loaded
 ECO_RUN = $(ORFS) run ASAP7_USE_VT="LVT SLVT" ECO_SDC="$(ECO_SDC)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-          ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+          ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SWAP_MARGIN=$(ECO_SWAP_MARGIN) ECO_HOLD_GUARD=$(ECO_HOLD_GUARD)
 
 .PHONY: eco eco-checks
 
@@ -35,7 +43,7 @@ $(ECO_BUILD)/frozen.v: $(BUILD)/final.odb
 
 # A round restarts when its script's content changes, as the base's stages do
 $(ECO_STAMPS)/round_%: eco/round_%.tcl $(ECO_TCL) FORCE
-	$(call stamp_with,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+	$(call stamp_with,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SWAP_MARGIN) $(ECO_HOLD_GUARD))
 
 $(ECO_BUILD)/round_1.odb: $(BUILD)/final.odb $(ECO_STAMPS)/round_1 | $(ECO_BUILD)/frozen.v
 	$(ECO_RUN) RUN_SCRIPT=$(ROOT)/eco/round_1.tcl RUN_LOG_NAME_STEM=eco_round_1 \

@@ -21,11 +21,12 @@ views-eco: $(ECO_BUILD)/views/$(DESIGN).lef
 # Views of one revision
 # ============================================================================
 
-# Each revision reads its own constraints, and the ECO revision both
-# flavours' Liberty files, since its rounds swap cells to SLVT
+# Each revision reads its own constraints, and both revisions both flavors'
+# Liberty files, since the base's last step and the ECO rounds swap cells to
+# SLVT
 $(BUILD)/views/$(DESIGN).lef:     VIEW_FUNC_SDC  = $(abspath $(addprefix flow/constraints/$(DESIGN)_,clocks.sdc func.sdc io.sdc))
 $(BUILD)/views/$(DESIGN).lef:     VIEW_SHIFT_SDC = $(abspath $(addprefix flow/constraints/$(DESIGN)_,shift.sdc io.sdc))
-$(BUILD)/views/$(DESIGN).lef:     VIEW_VT        = LVT
+$(BUILD)/views/$(DESIGN).lef:     VIEW_VT        = $(FINAL_VT)
 $(ECO_BUILD)/views/$(DESIGN).lef: VIEW_FUNC_SDC  = $(abspath $(addprefix flow/constraints/$(DESIGN)_,eco.sdc clocks.sdc func.sdc io.sdc))
 $(ECO_BUILD)/views/$(DESIGN).lef: VIEW_SHIFT_SDC = $(abspath $(addprefix flow/constraints/$(DESIGN)_,eco.sdc shift.sdc io.sdc))
 $(ECO_BUILD)/views/$(DESIGN).lef: VIEW_VT        = LVT SLVT

@@ -36,8 +36,21 @@ proc eco_extract {odb spef} {
   if {![file exists $spef]} {
     error "eco: no parasitics extracted from $odb"
   }
+  set ::eco_spef $spef
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
+  }
+  eco_check_annotation
+}
+
+# The parasitics last extracted, read again. After a swap of flavor the
+# session's worst slack read -584.7 ps at SS where the paths and a session
+# that read the SPEF again gave +23.2 ps (base swaps, first trial); the
+# swapped cells' nets had lost their annotation. Swaps keep every wire, so
+# the same SPEF still holds.
+proc eco_reread_parasitics {} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::eco_spef
   }
   eco_check_annotation
 }
@@ -218,8 +231,15 @@ proc eco_begin_edits {} {
 # Cells on the setup paths of one corner with less than margin ps of slack
 # take the faster threshold voltage of the same cell, worst path first, while
 # that flavor stays within its share of all standard cells and the swaps
-# within most. Returns the number of cells swapped.
-proc eco_swap_vt {corner from to share margin most} {
+# within most. The flavors share footprint and pins, so every wire stays.
+# Registers and clock gates keep their flavor, since the clock tree and its
+# sinks are frozen for the ECO. A cell whose output has less than hold_guard
+# ps of hold slack in any corner keeps its flavor too, so that the swaps
+# cannot open a hold miss. The paths are found again after each pass, since
+# a path that reached the margin can leave the next worst path of its
+# endpoint below it; three passes at most. Returns the number of cells
+# swapped.
+proc eco_swap_vt {corner from to share margin most {hold_guard ""}} {
   set block [ord::get_db_block]
   set cells 0
   set fast  0
@@ -235,29 +255,63 @@ proc eco_swap_vt {corner from to share margin most} {
   set limit [expr {int(floor($share * $cells / 100.0))}]
 
   set swapped 0
-  foreach path [find_timing_paths -path_delay max -scenes $corner -slack_max $margin \
-                  -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
-    foreach point [get_property $path points] {
-      set iterm [sta::sta_to_db_pin [get_property $point pin]]
-      if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
-        continue
+  set guarded [dict create]
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set start $swapped
+
+    # The candidates are read off the paths first: a path found before a
+    # swap points into a timing graph that the swap rebuilds
+    set candidates [dict create]
+    set paths [find_timing_paths -path_delay max -scenes $corner -slack_max $margin \
+                 -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set iterm [sta::sta_to_db_pin [get_property $point pin]]
+        if {$iterm ne "NULL" && [$iterm isOutputSignal]} {
+          dict set candidates [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+        }
       }
-      set inst [$iterm getInst]
+    }
+    set count [llength $paths]
+    unset paths
+
+    dict for {inst_name term} $candidates {
+      set inst [$block findInst $inst_name]
       set name [[$inst getMaster] getName]
-      if {[$inst isDoNotTouch] || ![regsub "_ASAP7_75t_$from\$" $name "_ASAP7_75t_$to" target]} {
+      if {[$inst isDoNotTouch] || [regexp {^(ASYNC_DFF|DFF|SDF|DHL|DLL|ICG)} $name]
+          || ![regsub "_ASAP7_75t_$from\$" $name "_ASAP7_75t_$to" target]} {
         continue
       }
       set lib_cell [lindex [get_lib_cells -quiet */$target] 0]
       if {$lib_cell eq "" || [[ord::get_db] findMaster $target] eq "NULL"} {
         continue
       }
+      if {$hold_guard ne ""} {
+        set pin  [sta::find_pin "$inst_name/$term"]
+        if {$pin eq "NULL" || $pin eq ""} {
+          error "eco: no timing pin $inst_name/$term"
+        }
+        set hold [get_property $pin slack_min]
+        if {[string is double -strict $hold] && $hold < $hold_guard} {
+          dict set guarded $inst_name 1
+          continue
+        }
+      }
       if {$fast >= $limit || $swapped >= $most} {
         utl::report "Threshold voltage swaps: $swapped, $to cells $fast, at the limit of $limit cells or $most swaps"
         return $swapped
       }
-      replace_cell [get_cells [$inst getName]] $lib_cell
+      replace_cell [sta::find_instance $inst_name] $lib_cell
       incr fast
       incr swapped
+    }
+    if {$swapped > $start} {
+      eco_reread_parasitics
+    }
+    utl::report [format "Threshold voltage swap pass %d: %d paths below %s ps, %d cells swapped, %d kept for hold" \
+      $pass $count $margin [expr {$swapped - $start}] [dict size $guarded]]
+    if {$swapped == $start} {
+      break
     }
   }
   utl::report "Threshold voltage swaps: $swapped, $to cells $fast of $cells"

@@ -80,6 +80,32 @@ proc eco_round_close {round before snapshot wires held changes} {
   eco_report_figures $before $after $violations $changes
 }
 
+# Closing of a round that changed no net and moved no cell, threshold
+# voltage swaps at most: fill and wires stay as they were, the database is
+# written, and the figures after are timed on the parasitics already read,
+# which still hold since no wire changed
+proc eco_round_close_kept {round before snapshot changes} {
+  set nets [eco_changed_nets $snapshot]
+  if {[llength $nets] > 0} {
+    error "eco: [llength $nets] nets changed in a round without a route"
+  }
+  foreach kind {added moved removed} {
+    if {[llength [dict get $changes $kind]] > 0} {
+      error "eco: instances $kind in a round without a route"
+    }
+  }
+  utl::report "No net changed: every wire and the fill kept, no route"
+
+  eco_write $::env(ECO_OUT)
+  set after [dict create]
+  foreach corner $::env(CORNERS) {
+    dict set after $corner [eco_figures $corner $::env(REPORTS_DIR)/eco_${round}_${corner}_after.rpt]
+    report_checks -scenes $corner -path_delay max -format full_clock_expanded -fields {slew cap fanout} \
+      -digits 1 > $::env(REPORTS_DIR)/eco_${round}_${corner}_setup.rpt
+  }
+  eco_report_figures $before $after 0 $changes
+}
+
 # The snapshot with each threshold voltage swap taken in, so that the placer
 # leaves swapped cells where they are. They keep their footprint and wires.
 proc eco_round_swaps_kept {snapshot} {
@@ -101,8 +127,23 @@ proc eco_round_swaps_kept {snapshot} {
   return $snapshot
 }
 
+# The snapshot's standard cells, as the specification counts instances for
+# the ECO and make check-eco-touched does: fill, decap, taps and macros left
+# out. A round that keeps the fill would otherwise count its fillers too.
+proc eco_round_cells {snapshot} {
+  set cells [dict create]
+  dict for {name entry} [dict get $snapshot insts] {
+    set master [[ord::get_db] findMaster [lindex $entry 0]]
+    if {$master ne "NULL" && ![$master isBlock] && ![regexp {^(FILLER|TAPCELL|DECAP)} [lindex $entry 0]]} {
+      dict set cells $name $entry
+    }
+  }
+  dict set snapshot insts $cells
+  return $snapshot
+}
+
 # Touched instances of this round and the rounds before, against the budget
 proc eco_round_budget {snapshot changes} {
   set previous [expr {[env_var_exists_and_non_empty ECO_TOUCHED] ? $::env(ECO_TOUCHED) : ""}]
-  eco_touch_budget $snapshot $changes $previous [file rootname $::env(ECO_OUT)]_touched.txt 4.0
+  eco_touch_budget [eco_round_cells $snapshot] $changes $previous [file rootname $::env(ECO_OUT)]_touched.txt 4.0
 }
