@@ -90,7 +90,8 @@ it.
      - high
      - ``lite_clk`` is 2.0345 ns in ``bwc_eco``, twice the core period, with
        the AXI4-Lite budget at 50% of it.
-     - sign-off of the ECO revision (not run yet)
+     - sign-off of the ECO revision (run 20: the clocks and slack checks
+       passed with ``lite_clk`` at 2.0345 ns, setup +10.2 ps at SS)
    * - 10
      - The outline was sized before scan insertion. Scan flip-flops add about
        875 um2, which put the netlist at 54.6%, and the bands needed 165 um
@@ -118,7 +119,8 @@ it.
      - The base tree keeps the port registers within 50.8 ps of the mean
        arrival.
      - clock tree skew script (``make check-skew``), runs 04 and 06 on an
-       earlier RTL; the ECO clocks check is not run yet
+       earlier RTL and run 18 (34.9 ps); the sign-off clocks check of the
+       ECO revision with the frozen tree, run 20 (44.5 ps against 50.9 ps)
    * - S1
      - Four beams of one set are pinned for the next symbol when a descriptor
        of a fifth beam of that set arrives. Its probe finds no victim and drops

@@ -9,15 +9,14 @@ its east edge, reads weight records from external memory over AXI4 on its
 north edge and is configured over AXI4-Lite on its south edge. Both revisions
 have the same pins, outline, macros, clock tree and function.
 
-Neither revision is signed off yet. The run 15 sign-off of ``bwc`` misses
-setup at SS in ``func`` by 31.8 ps on 4 of 34,225 endpoints (56.5 ps in all),
-on the section-table read from ``u_window.head_low`` to
-``u_probe.decide_section``. Every other group of that run passed, apart from
-two rows of the pending list that had nothing left under them and have since
-been removed. The first ECO round of ``bwc_eco`` ran, but its route did not
-end clean (run 17), so ``bwc_eco`` has no final database yet. Each measured figure
-below names the run that gave it. The figures of ``bwc_eco`` are given in the
-runs records once its rounds have run.
+Both revisions gave ``SIGNOFF PASS`` on an incremental build: ``bwc`` at
+952.32 MHz in run 18 (setup +23.3 ps at SS, hold +2.7 ps at FF) and
+``bwc_eco`` at 983.04 MHz in run 20 (setup +10.2 ps, hold +2.7 ps). Neither
+has been built and signed off from an empty build folder in one run, and
+release 1.0 has not been made. Each measured figure below names the run that
+gave it. Runs 18 and 20 keep the placement, wires and clock tree of run 15,
+so figures read from run 15's layout (pins, supply pins, chains, skew) hold
+for them.
 
 1. Clocks
 =========
@@ -284,11 +283,11 @@ case analysis in each mode, 0 in ``func`` and 1 in ``shift``, so a change of
 ``scan_en`` between modes is not timed by the block's constraints.
 
 The block's registers on port paths are built to lie within 50.8 ps of the
-mean clock arrival. The run 15 sign-off measured them within 44.5 ps of it
+mean clock arrival. The run 18 sign-off measured them within 44.5 ps of it
 with extracted wires, against its limit of 52.5 ps, 5% of the base period
 (the project's own check read 34.9 ps on the same database). The clock tree is
-frozen for ``bwc_eco``, whose sign-off judges the same registers against
-50.9 ps, 5% of its period. The inside budgets that these shares leave are
+frozen for ``bwc_eco``, whose sign-off judged the same registers against
+50.9 ps, 5% of its period, and measured the same 44.5 ps (run 20). The inside budgets that these shares leave are
 derived in the Bled-BWC Specification, section 9.
 
 5. Power
@@ -328,19 +327,21 @@ the specification's figure, not a measurement.
      - Source
    * - Block power, ``func`` workload at 952.32 MHz, typical corner
      - 104.1 mW
-     - run 15 sign-off
+     - run 18 sign-off
+   * - Block power, ``func`` workload at 983.04 MHz (``bwc_eco``), typical
+       corner
+     - 106.4 mW
+     - run 20 sign-off
    * - Macro power in it, 8 x 3.5 mW and 3 x 1.0 mW at full rate
      - 31 mW
      - specification
    * - Static IR drop, worst rail
-     - 2.78% of the supply
-     - run 15 sign-off
+     - 2.78% of the supply (``bwc``), 2.85% (``bwc_eco``)
+     - run 18 and run 20 sign-off
    * - Static IR drop limit, each rail
      - 3% (21 mV)
      - specification
 
-The power and drop of ``bwc_eco`` at 983.04 MHz are given in the runs records
-once its rounds have run.
 
 6. Scan
 =======
@@ -396,11 +397,11 @@ reads the LEF abstract with the kit's technology LEF and the three Liberty
 models, and holds the Liberty pins and the netlist's ports to the LEF pins.
 It also counts the clock-to-output, setup and hold arcs, checks each model's
 supply voltage and finds both clocks in each SDC file. The views of ``bwc``
-were built from run 15's final database and read back in this way: every
-one of the 42 items passed (1,852 signal pins, 1,128 clock-to-output arcs and
-688 setup and hold arcs at each corner). GDS and SPEF are written but not
-read back. No view of ``bwc_eco`` exists yet, because its rounds have not
-given a final database (run 17).
+were built from run 18's final database and those of ``bwc_eco`` from run
+20's, and both were read back in this way: every item passed (1,852 signal
+pins, 1,128 clock-to-output arcs and 688 setup and hold arcs at each corner,
+and the ``func`` SDC of ``bwc_eco`` at 1017.25 ps and 2034.5 ps). GDS and
+SPEF are written but not read back.
 
 8. Revisions
 ============
@@ -431,9 +432,11 @@ base database. The two revisions differ as listed in the following table.
      - 6 cycles, 6.30 ns
      - 6 cycles, 6.10 ns
    * - Cells
-     - as built by the flow
-     - resized, swapped to SLVT, buffered or moved, on at most 4% of the
-       instances, with SLVT at most 28% of the cells
+     - as built by the flow, LVT with 66 cells swapped to SLVT after the
+       repair on the routed database (run 18)
+     - ``bwc`` with 350 more cells swapped to SLVT (0.30% of the instances,
+       run 19); the rules allow resizing, swaps, buffers and moves on at
+       most 4% of the instances, with SLVT at most 28% of the cells
    * - Port-register skew limit
      - 52.5 ps
      - 50.9 ps, with the clock tree of ``bwc``
@@ -445,15 +448,16 @@ The pins, outline, macros, clock tree, logic function and the grid on M8 and
 M9 are frozen. The rules of section 2, the pins of section 3, the supply pins
 of section 5 and the chains of section 6 therefore hold for both revisions.
 
-The routed base of run 15, timed at the ECO period with extracted
-parasitics, misses setup by 64.6 ps on 10 endpoints, with 164 distinct cells
-on the failing paths, 0.14% of its 115,224 placed cells (run 15,
-``make check-eco-margin``). Round 1 resized 224 cells and took the worst
-setup slack to -41.0 ps, and its netlist was proved equivalent to the frozen
-one, but its route left 1,711 violations (run 17). Round 2 has not run. The measured figures of ``bwc_eco``,
-which are setup and hold slack, port-register skew, power, IR drop and the
-touched and SLVT shares, are given in the runs records once the rounds have
-run.
+The routed base of run 18, timed at the ECO period with extracted
+parasitics, misses setup by 8.4 ps on 7 endpoints, with 120 distinct cells
+on the failing paths, 0.10% of its 115,224 placed cells (run 18,
+``make check-eco-margin``). Round 1 swapped 350 cells to SLVT and took the
+worst setup slack to +10.2 ps, with no wire changed; round 2 found nothing
+failing and changed nothing. Each round's netlist was proved equivalent to
+the frozen one. The sign-off of ``bwc_eco`` (run 20) measured setup
++10.2 ps at SS, hold +2.7 ps at FF, port registers within 44.5 ps of the
+mean arrival, 106.4 mW, 2.85% drop, 0.30% of the instances touched and
+SLVT 0.3% of the cells, with no change to the frozen base.
 
 9. Estimates
 ============
@@ -469,19 +473,21 @@ models and are therefore estimates.
 
    * - Figure
      - Why it is an estimate
-   * - Block power, 104.1 mW (run 15 sign-off)
-     - 31 mW of it is the specification's macro power.
-   * - Static IR drop, 2.78% (run 15 sign-off)
+   * - Block power, 104.1 mW (run 18 sign-off) and 106.4 mW (run 20
+       sign-off)
+     - About 31 mW of each is the specification's macro power.
+   * - Static IR drop, 2.78% and 2.85% (run 18 and run 20 sign-off)
      - It is computed from that power, with the macros' current.
    * - Setup and hold slack of paths that start or end at a macro pin, in
        every run and in the Liberty views
      - The macros' delays are typical values with the 10% derate. The worst
-       setup path of the run 15 sign-off runs between registers.
+       setup paths of the run 18 and run 20 sign-offs start at an input port
+       and at a register, and end at registers.
    * - Inside budgets from or to a macro pin (Bled-BWC Specification,
        section 9)
      - They start from the derated 240 ps clock to output and 55 ps setup.
-   * - Setup at the ECO period, -64.6 ps (run 15)
-     - Its paths through macro pins carry the same derated macro delays.
+   * - Setup at the ECO period of the base, -8.4 ps (run 18)
+     - Its worst path ends at a macro's data input, with the derated setup.
 
 The pins, outline, port budgets, scan chains and the cycle counts of the
 testbench do not depend on these models.

@@ -800,7 +800,10 @@ budgets in the following table.
 Placed timing at SS, with scan flip-flops, clock gates, OCV and uncertainty,
 must be within 5% of the period (worst slack no worse than -52.5 ps) before
 routing starts. The base closes with SLVT cells at 15% or less to leave room for
-the ECO, whose cap is 28%.
+the ECO, whose cap is 28%. The flow builds the base in LVT and, after the
+repair on the routed database, swaps to SLVT the LVT cells on the paths
+within 20 ps of the period at SS, timed on the extracted wires, since a swap
+keeps every wire. Run 18 swapped 66 cells (0.1% of the cells).
 
 10. Size
 ========
@@ -848,5 +851,7 @@ macros, the pins, the outline and the clock tree are frozen. Sizing, Vt swaps,
 buffering and cell moves are allowed, on at most 4% of the instances of the
 frozen netlist. Each round is proved equivalent to the frozen netlist, and the
 last signs off at 983.04 MHz within the same limits and the 28% SLVT cap. The
-hit latency stays 6 cycles, which is 6.10 ns in place of 6.30 ns. The budgets
+first round swaps threshold voltages, which keeps every wire, and the second
+sizes and buffers only where a miss is left, since its nets must be routed
+again. The hit latency stays 6 cycles, which is 6.10 ns in place of 6.30 ns. The budgets
 of section 9 give both revisions.

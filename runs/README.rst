@@ -32,11 +32,15 @@ Run  What                    Stage        WNS (ps)   TNS (ps)      Hold    Overf
 15   clean build, SE nets    GDS          -32        -57           +2.7    0          0      15,499     15_clean_build.rst
 16   second repair round     stopped      n/a        n/a           n/a     0          n/a    n/a        16_second_repair_round.rst
 17   ECO round 1, sizing     routed       -41        -526          +2.5    0          1,711  n/a        17_eco_round_1.rst
+18   run 15, Vt swaps        GDS          +23        0             +2.7    0          0      15,499     18_base_vt_swaps.rst
+19   ECO round 1, swaps      routed       +10        0             +2.7    0          0      n/a        19_eco_round_1_swaps.rst
+20   ECO round 2, sign-off   GDS          +10        0             +2.7    0          0      15,499     20_eco_round_2_signoff.rst
 ===  ======================  ===========  =========  ============  ======  =========  =====  =========  ===================================
 
 Hold, global route overflow and DRC are judged from the clock tree, the
-global route and the detailed route on. Run 17 is timed at the ECO period of
-1017.25 ps, and its hold figure is at FF.
+global route and the detailed route on. Runs 17, 19 and 20 are timed at the
+ECO period of 1017.25 ps, and their hold figures are at FF. The figures of
+runs 18 and 20 are those of their sign-off runs.
 
 2. RTL freeze
 =============

@@ -189,3 +189,17 @@ foreach inst [$block getInsts] {
 set share [expr {$placed > 0 ? 100.0 * $setup_cells / $placed : 0.0}]
 puts [format "eco margin: %d distinct cells on the %d failing setup paths at %s, %.2f%% of %d placed cells" \
   $setup_cells $setup_failing $slow $share $placed]
+
+# ----------------------------------------------------------------------------
+# Worst setup path
+# ----------------------------------------------------------------------------
+
+# Named by start and end, for the rounds' timing histories
+set worst_path [lindex [find_timing_paths -path_delay max -scenes $slow -sort_by_slack \
+                          -group_path_count 1 -endpoint_path_count 1] 0]
+if {$worst_path eq ""} {
+  give_up "no setup path at $slow"
+}
+puts [format "eco margin: worst setup path at %s from %s to %s, slack %.1f ps" $slow \
+  [get_full_name [get_property $worst_path startpoint]] [get_full_name [get_property $worst_path endpoint]] \
+  [get_property $worst_path slack]]
