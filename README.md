@@ -9,12 +9,13 @@ six cycles after the delivery request. It holds 128 beams in eight
 256x128 SRAMs, with two 32x46 tag register files and a 64x64 lookahead
 window. The block is one flat level, `bwc`, in ASAP7 at 952.32 MHz. The
 revision `bwc_eco` at 983.04 MHz is reached by timing ECO rounds on the
-routed base; its first round has run, and it has no final database yet.
+routed base.
 
-![Layout of bwc, run 15](runs/final_layout.png)
+![Layout of bwc, run 18](runs/final_layout.png)
 
-The picture shows the final layout of run 15, after the repair on the
-routed database and fill. The macros are grey and the density of the
+The picture shows the final layout of `bwc` from run 18, after the repair
+on the routed database, the threshold voltage swaps and fill. `bwc_eco`
+has the same layout, since its ECO swapped threshold voltages only. The macros are grey and the density of the
 standard cells is in shades of blue, in squares of 5.4 um, with fillers,
 taps and decaps left out. The VDD straps of the power grid are drawn on M5
 to M9, one colour a layer, and the clock tree as lines from each clock
@@ -24,88 +25,112 @@ database by default.
 
 ## Status
 
-The design is **not signed off**. Only a `SIGNOFF PASS` of the `signoff`
-command at every level counts as sign-off. The block is one flat level, so
-its sign-off timing is the flat timing.
+Both revisions give `SIGNOFF PASS` on the incremental build of commit
+ebda9e8: `bwc` at 952.32 MHz (run 18) and `bwc_eco` at 983.04 MHz
+(run 20). Only a `SIGNOFF PASS` of the `signoff` command counts as
+sign-off, and the block is one flat level, so its sign-off timing is the
+flat timing. Release 1.0 is **not** made: the release asks for one
+`make signoff` from an empty build folder, and these runs reused the
+stages of run 15's clean build up to the post-route repair (see below).
 
-The last recorded sign-off run read run 15's final database (RTL 3deabb5,
-flow of commit 2d59cc1, built from an empty build folder) at commit b8e5cbd
-with the current `signoff/pending` and gave `SIGNOFF OPEN`: 27 checks
-passed and one is open. Setup at SS in func misses by 31.8 ps on 4 of
-34,225 endpoints (56.5 ps in all), on the section-table read from
-`u_window.head_low` to `u_probe.decide_section`, and that miss is listed in
-`signoff/pending`. Everything else passed: equivalence, bench, coverage,
-mutants, gate-level simulation, power, IR, DRC, LVS, routing, structure,
-crossings, constraints, slew and clocks. Its figures in `runs/signoff.csv`
-are the same as those of the run 15 sign-off at commit 6de6ba3, which gave
-`SIGNOFF FAIL` only because two rows of the pending list had nothing left
-under them. See [runs/15_clean_build.rst](runs/15_clean_build.rst).
+- `bwc`: the flow now swaps LVT cells to SLVT after the repair on the
+  routed database, on the paths within 20 ps of the period at SS, timed on
+  the extracted wires, with no route, since a swap keeps every wire. On
+  run 15's repaired database 66 cells were swapped, and the sign-off run
+  (`signoff run signoff/bwc.toml -j 6 --record`) gave `SIGNOFF PASS`:
+  28 checks passed, setup at SS +23.3 ps (run 15: -31.8 ps), hold +2.7 ps
+  at FF, power 104.1 mW. The project's own scripts passed on the same
+  database, target by target. See
+  [runs/18_base_vt_swaps.rst](runs/18_base_vt_swaps.rst).
+- `bwc_eco`: round 1 swapped 350 cells on the paths that fail at the ECO
+  period, timed on extracted wires, with no route, and took setup at SS
+  from -8.4 ps (7 endpoints) to +10.2 ps. Round 2 found nothing failing
+  and changed nothing. `make signoff-eco SIGNOFF_FLAGS=--record` ran every
+  step with a pass: each round's checks (timing in both modes at SS and
+  FF, touched and SLVT shares, equivalence with the frozen netlist by the
+  sign-off command), the fault cases, the views and their read-back, the
+  scan shift of all 16 chains on the ECO netlist, and `SIGNOFF PASS` with
+  29 checks passed: setup +10.2 ps at SS, hold +2.7 ps at FF, 0.30% of
+  the instances touched, SLVT 0.3%, no change to the frozen base, power
+  106.4 mW. See [runs/19_eco_round_1_swaps.rst](runs/19_eco_round_1_swaps.rst)
+  and [runs/20_eco_round_2_signoff.rst](runs/20_eco_round_2_signoff.rst).
 
-The base is frozen at run 15's final database. A second post-route repair
-round, now in an OpenROAD session of its own, stopped its detailed route on
-a scan input pin without access point, and the handler's answer, a reroute
-of all 16,389 scan input nets, did not converge (run 16). The handler now
-reroutes only the failing pins' nets, and the base keeps one round
-(commit 3c81cc0). Three fixes of the setup miss have been run: the repair
-on the routed database (run 12, -81.5 ps), the read's selects registered a
-cycle ahead in the RTL and clocked early (run 13, -36.1 ps), and the repair
-to a 30 ps margin (runs 14 and 15, -31.8 ps). What limits it is that the
-repair times its changed nets on estimated wires, and these read about
-30 ps better than the rerouted and extracted result.
+What was reused: the base's stages up to the post-route repair come from
+run 15 (RTL 3deabb5, built from an empty build folder with the flow of
+commit 2d59cc1). Its repaired database was taken as the swap step's input
+and marked up to date by hand, because the post-route stage's digest had
+changed through edits to `flow/lib/eco.tcl` that the post-route path does
+not call. A clean `make signoff` rebuilds all of it; it has not been run
+at this commit and takes about seven hours.
 
-ECO round 1 (run 17, sizing only) took setup at the ECO period from -64.6 ps
-to -41.0 ps at SS, with 224 cells resized (0.19% touched, no SLVT), and
-the sign-off command proved its netlist equivalent to the frozen one. Its
-route stopped on the same scan input pin as run 16, and the route repeated
-in the same session kept 1,711 violations, so round 2 (threshold voltage
-swaps, buffers and hold) and the sign-off of `bwc_eco` have not run. The
-hand-off views of `bwc` (GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF,
-SDC per mode) were built from run 15's final database and read back by
-`make check-views` with every item passed.
+`signoff/pending` is empty. The release bars were applied to `bwc` on the
+same database (`signoff run signoff/bwc.toml -j 6 --release`, at commit
+8299f94): `SIGNOFF PASS`, 29 checks passed, and the `record` check found
+the figures equal to those in `runs/signoff.csv`. The same run for
+`bwc_eco` was stopped 31 minutes in, when the machine ran out of memory and
+killed the command's own process; every check that had finished had passed
+(slack, power, bench, macros among them). It has not been repeated.
 
-The measured results are compared with the targets in the following table.
-Figures marked CI come from `.ci/run` (`make ci`) on a clean clone of
-commit 8411273, with HOME unset (RTL as of commit 3deabb5, 31 minutes,
-exit 0). `.ci/run` was run again on a clean clone of commit eafa85a with
-HOME unset (31 minutes). Every check printed its pass line and the log shows
-no failing make target, but that run's exit status was not captured.
-Figures marked run 15 sign-off come from the sign-off run on run 15's final database
-described above, and those marked run 15 from the flow's reports and the
-project's scripts on the same build. Run records are in
-[runs/](runs/README.rst).
+The measured results are compared with the targets in the following
+table. Figures marked run 18 sign-off and run 20 sign-off come from the
+recorded sign-off runs above (`runs/signoff.csv`), run 18 and run 20 from
+the flow's reports and the project's scripts on the same databases, and CI
+from `.ci/run`. The CI figures are from `.ci/run` on a clean clone of commit
+8411273 with HOME unset (exit 0); the CI run of the current commit is
+described below the table. Run records are in [runs/](runs/README.rst).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Hit latency, request to first beat | at most 6 cycles, equal on every hit | 6 on every hit | bench, CI |
-| Hit throughput | 1 beam every 2 cycles | 2.000 cycles | bench `workload`, CI |
-| Fill throughput, no deliveries pending | max(3, 64/L) = 4 cycles at L = 16 | 4.000 cycles | bench `fill_rate`, CI |
+| Hit latency, request to first beat | at most 6 cycles, equal on every hit | 6 on every hit, both revisions | bench, run 18 and run 20 sign-off |
+| Hit throughput | 1 beam every 2 cycles | 2.000 cycles | bench `workload`, run 18 and run 20 sign-off |
+| Fill throughput, no deliveries pending | max(3, 64/L) = 4 cycles at L = 16 | 4.000 cycles | bench `fill_rate`, run 18 and run 20 sign-off |
 | Mutants caught, all modules | at least 26 of 30 | 28 of 30 | signoff mutants, CI |
 | Mutants caught, control logic | at least 14 of 20 | 20 of 20 | signoff mutants, CI |
 | Line and branch coverage | at least 90% each | 99.9% lines, 98.2% branches | signoff coverage, CI |
 | Placed worst setup slack (SS, OCV, ideal clocks) | no worse than -52.5 ps | +9.55 ps (run 12: -109.5 ps) | runs 13 and 15 (the same figures) |
 | Starting utilization | 52% | 52.1% (outline kept at the locked 192.10 by 249.73 um) | run 13 |
-| Outline | 1.3 high by 1 wide, 47,950 to 48,000 um2 | 249.73 um high by 192.10 um wide, 47,973 um2 | run 13 |
+| Outline | 1.3 high by 1 wide, 47,950 to 48,000 um2 | 249.73 um high by 192.10 um wide, 47,973 um2 | run 18 sign-off |
 | Placed instances | 97,500 within 10% (plan corrected at L = 16; 51,000 was an estimate) | 98,766 (+1.3%) | runs 13 and 15, `make check-targets` |
-| SLVT share | at most 15% in the base, 28% cap | 0% | run 13 |
+| SLVT share, base | at most 15% | 0.1% (66 cells) | run 18, `make check-targets` |
 | Port registers from the mean clock arrival, estimated wires | within 50.8 ps | -27.1 to +28.1 ps | run 15, tree step |
-| lite_clk insertion, extracted, SS | at most 420 ps | 373.7 ps (run 12, estimated: 425.3 ps) | run 15, `make check-skew` on the final database |
-| Scan chains | 16, each in one clock domain, shifting | 16 chains shift (three of 1,086, twelve of 1,087, one of 87) | scan check on run 15's final database |
-| Setup at SS, both modes, extracted | met at 952.32 MHz | -31.8 ps (4 endpoints, TNS -56.5 ps); run 12: -81.5 ps | run 15 sign-off |
-| Hold at SS and FF, both modes, extracted | met | +2.7 ps (FF) | run 15 sign-off |
-| Setup at the ECO period, routed base, extracted | cells on failing paths well under 4% | -64.6 ps at 1017.2 ps, 10 endpoints, 164 cells (0.14%) | run 15, `make check-eco-margin` |
-| Port registers from the mean clock arrival, extracted | within 52.5 ps | 44.5 ps (project check: 34.9 ps) | run 15 sign-off |
-| Slew limit | met | met (run 12: 17 pins over 320 ps) | run 15 sign-off |
-| Clock-pin slew at TT | at most 60 ps | met, 42.0 ps worst | run 15 sign-off |
-| Static IR drop | at most 3% per rail | 2.78% worst rail | run 15 sign-off |
-| DRC, LVS and routing | no class beyond a stock block's, no marker | pass | run 15 sign-off |
-| Power, func workload | reported | 104.1 mW | run 15 sign-off |
-| Timing ECO round 1, setup at 983.04 MHz, SS | met | -41.0 ps, 60 endpoints; route left 1,711 violations | run 17, `make check-eco-margin` |
-| Timing ECO round 1, touched and SLVT | at most 4% and 28% | 0.19% and 0.0% | run 17, `make check-eco-touched` |
-| Timing ECO round 1, equivalence with the frozen netlist | equivalent | pass, 6 of 6 items | run 17, sign-off command `equiv` |
-| Timing ECO to 983.04 MHz, sign-off | SIGNOFF PASS | not run; round 2 not run | open |
+| lite_clk insertion, extracted, SS | at most 420 ps | 373.7 ps | run 18, `make check-skew` on the final database |
+| Scan chains | 16, each in one clock domain, shifting | 16 chains shift on both revisions (three of 1,086, twelve of 1,087, one of 87) | runs 18 and 20, `make check-scan` |
+| Setup at SS, both modes, extracted, `bwc` | met at 952.32 MHz | +23.3 ps (run 15: -31.8 ps) | run 18 sign-off |
+| Hold at SS and FF, both modes, extracted, `bwc` | met | +2.7 ps (FF) | run 18 sign-off |
+| Setup at the ECO period, routed base, extracted | cells on failing paths well under 4% | -8.4 ps at 1017.25 ps, 7 endpoints, 120 cells (0.10%) | run 18, `make check-eco-margin` |
+| Port registers from the mean clock arrival, extracted | within 52.5 ps (`bwc`), 50.9 ps (`bwc_eco`) | 44.5 ps (project check: 34.9 ps) | run 18 and run 20 sign-off |
+| Slew limit | met | met, 294 ps worst at SS | run 18 and run 20 sign-off |
+| Clock-pin slew at TT | at most 60 ps | met, 42.0 ps worst | run 18 and run 20 sign-off |
+| Static IR drop | at most 3% per rail | 2.78% (`bwc`), 2.85% (`bwc_eco`) worst rail | run 18 and run 20 sign-off |
+| DRC, LVS and routing | no class beyond a stock block's, no marker | pass | run 18 and run 20 sign-off |
+| Power, func workload, TT | reported | 104.1 mW (`bwc`), 106.4 mW (`bwc_eco`) | run 18 and run 20 sign-off |
+| ECO: setup at 983.04 MHz, both modes, extracted | met | +10.2 ps at SS | run 20 sign-off |
+| ECO: hold at SS and FF, both modes, extracted | met | +2.7 ps (FF) | run 20 sign-off |
+| ECO: touched instances | at most 4% | 0.30% (350 swaps, in round 1) | run 20, `make check-eco-touched`; sign-off goal 0.304% |
+| ECO: SLVT share | at most 28% | 0.3% | run 20, `make check-eco-touched` |
+| ECO: equivalence with the frozen netlist | equivalent, each round | pass, rounds 1 and 2 and the final database | runs 19 and 20, sign-off command `equiv` |
+| ECO: frozen macros, pins, outline, clock tree | unchanged | 0 changes | run 20 sign-off `frozen` |
+| ECO: sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | run 20 sign-off |
+| Release 1.0 | clean `make signoff`, both revisions, `--release`, tag `v1.0` | not made: no clean `make signoff` has finished; `--release` passed for `bwc` on the incremental build | open |
 
-The open items and their figures are listed in `signoff/pending`. The
-testbench has no failing run, so `tb/pending` does not exist.
+Open items:
+
+- Release 1.0: one `make signoff` from an empty build folder at one
+  commit, then `signoff run --release` for each revision, and the tag. A
+  clean `make signoff SIGNOFF_FLAGS=--record` of commit 8299f94 was started
+  in a separate checkout with an empty build folder; it had not finished
+  when this README was written.
+- CI takes about 31 minutes against an aim of 20.
+- Round 2's route of sized or added cells has not run since the route of
+  run 17 stopped on a scan input pin (DRT-1231) and its repeat in the same
+  session did not converge. The rounds now needed no route, so that
+  weakness did not bind, but it stands for any later round that sizes.
+- The project's skew check uses 50.8 ps, where 5% of the ECO period is
+  50.86 ps and the documents say 50.9 ps.
+- The specification's section 8.4 derives the grid from run 11's 103.6 mW;
+  run 18 measured 104.1 mW and run 20 106.4 mW.
+
+The testbench has no failing run, so `tb/pending` does not exist.
 
 ## Tools
 
@@ -129,7 +154,7 @@ The project needs these tools on the machine, and CI stops if one is missing:
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stage by stage, each restarting when the content of its inputs changes |
 | `make views` | the hand-off views of `bwc` and `bwc_eco`: GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and SDC per mode, each read back once |
 | `make check-views` | the read-back of each revision's views: LEF and Liberty pins, timing arcs and corner supply, netlist ports against the LEF pins, and the clocks of each SDC |
-| `make eco` | the timing ECO rounds in `eco/` on a copy of the routed base, then the revision's final report and GDS |
+| `make eco` | the timing ECO rounds in `eco/` on a copy of the routed base (round 1 threshold voltage swaps, round 2 sizing, buffering and hold where a miss is left), then the revision's final report and GDS |
 | `make eco-checks` | the checks of each ECO round: timing at the ECO period in both modes at SS and FF, the touched and SLVT shares, and the sign-off command's equivalence proof against the frozen netlist |
 | `make check-eco-margin`, `make check-eco-touched` | a routed database timed at the ECO period with extracted parasitics, and the touched and SLVT shares of the ECO against the frozen base |
 | `make rc-correlation` | the global route's wire estimate against extraction on the 200 worst endpoints |
