@@ -82,5 +82,10 @@ sign-off command's ``equiv`` check on the round's database
 - The round's budget first counted the fill: 350 of 267,031 instances.
   The round now counts standard cells as the touched check does (fill,
   taps, decap and macros out), and the figures above are from the rerun.
-- No cell was kept for hold, so the 10 ps guard was not tested by this
-  round's paths.
+- No cell was kept for hold, so the 10 ps guard did not act on this
+  round's paths. The value that it reads was looked at once in a scratch
+  session on run 18's final database: every pin of the worst hold path
+  (``g_slice[1].u_slice.slice_data[87]`` through ``hold31463`` and
+  ``_099454_`` to ``u_out.g_data[1].data[87]``) read a hold slack of
+  2.66 ps, the FF figure of the sign-off run, so the guard sees the worst
+  corner.

@@ -76,8 +76,10 @@ table. Figures marked run 18 sign-off and run 20 sign-off come from the
 recorded sign-off runs above (`runs/signoff.csv`), run 18 and run 20 from
 the flow's reports and the project's scripts on the same databases, and CI
 from `.ci/run`. The CI figures are from `.ci/run` on a clean clone of commit
-8411273 with HOME unset (exit 0); the CI run of the current commit is
-described below the table. Run records are in [runs/](runs/README.rst).
+8411273 with HOME unset (exit 0). `.ci/run` was run again on a clean clone
+of commit 307401e with HOME unset: exit 0 in 36 minutes, beside the clean
+build described below. Every check printed its pass line, and the only
+failing lines in its log are those of the fault cases, which must fail. Run records are in [runs/](runs/README.rst).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -119,8 +121,9 @@ Open items:
   commit, then `signoff run --release` for each revision, and the tag. A
   clean `make signoff SIGNOFF_FLAGS=--record` of commit 8299f94 was started
   in a separate checkout with an empty build folder; it had not finished
-  when this README was written.
-- CI takes about 31 minutes against an aim of 20.
+  when this README was written. Its placed and clock-tree databases are
+  bit-identical (sha1) to those of run 15.
+- CI takes 31 to 36 minutes against an aim of 20.
 - Round 2's route of sized or added cells has not run since the route of
   run 17 stopped on a scan input pin (DRT-1231) and its repeat in the same
   session did not converge. The rounds now needed no route, so that
