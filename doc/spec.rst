@@ -639,15 +639,17 @@ macros are narrower than the strap pitch and draw about four times the current
 density of the logic, so they get M5 straps of their own every 1.08 um, joined
 to their rails and to the core grid's M6. The power and drop figures are
 estimates, because the macros' power is given for typical-only models. They
-are derived in the following table, from the power measured in run 11.
+are derived in the following table, from the power of the faster revision,
+``bwc_eco``, measured in run 20 (``bwc`` measured 104.1 mW in run 18, and
+103.6 mW in run 11, from which the grid was first derived).
 
 ========================  ===============  ====================================
 Quantity                  Value            Derivation
 ========================  ===============  ====================================
-Block power               103.6 mW         sign-off at the workload, run 11
+Block power               106.4 mW         sign-off at the workload, run 20
 Macro power               31 mW            8 x 3.5 mW + 3 x 1.0 mW at full rate
-Cell power density        about 2.2 W/mm2  103.6 mW over 0.0470 mm2 of core
-Current density           3.1 uA/um2       2.2 W/mm2 at 0.70 V (typical)
+Cell power density        about 2.3 W/mm2  106.4 mW over 0.0470 mm2 of core
+Current density           3.2 uA/um2       2.3 W/mm2 at 0.70 V (typical)
 Tag macro current         1.4 mA each      1.0 mW at 0.70 V over 102 um2,
                                            14 uA/um2
 Drop limit                21 mV per rail   3% of 0.70 V
@@ -670,8 +672,10 @@ M7        0.544 um  10.8 um   10.8 um      0.7 ohm/um   0.4 mV
 M8        1.6 um    10.8 um   21.6 um      0.25 ohm/um  0.5 mV
 ========  ========  ========  ===========  ===========  ===========
 
-The straps add about 2 mV of drop across the logic. The vias and the joins to
-the macros add the rest. In run 11, the grid had M7 and M8 at 21.6 um (about
+The straps add about 2 mV of drop across the logic (the layer figures
+changed by under 0.05 mV from those at run 11's 103.6 mW). The vias and the
+joins to the macros add the rest: the sign-off runs measured 2.78% of the
+supply in run 18 and 2.85% in run 20, against 3%. In run 11, the grid had M7 and M8 at 21.6 um (about
 4 mV along the straps) and one M5 strap of each net over each tag macro, which
 then carried the macro's whole 1.4 mA, and the drop reached 4.4% at the probe
 tag macro. The macros' own straps spread that current over six straps of each

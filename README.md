@@ -130,8 +130,6 @@ Open items:
   weakness did not bind, but it stands for any later round that sizes.
 - The project's skew check uses 50.8 ps, where 5% of the ECO period is
   50.86 ps and the documents say 50.9 ps.
-- The specification's section 8.4 derives the grid from run 11's 103.6 mW;
-  run 18 measured 104.1 mW and run 20 106.4 mW.
 
 The testbench has no failing run, so `tb/pending` does not exist.
 
