@@ -35,12 +35,14 @@ Run  What                    Stage        WNS (ps)   TNS (ps)      Hold    Overf
 18   run 15, Vt swaps        GDS          +23        0             +2.7    0          0      15,499     18_base_vt_swaps.rst
 19   ECO round 1, swaps      routed       +10        0             +2.7    0          0      n/a        19_eco_round_1_swaps.rst
 20   ECO round 2, sign-off   GDS          +10        0             +2.7    0          0      15,499     20_eco_round_2_signoff.rst
+21   release 1.0, clean      GDS          +23 / +10  0             +2.7    0          0      15,499     21_release_1_0.rst
 ===  ======================  ===========  =========  ============  ======  =========  =====  =========  ===================================
 
 Hold, global route overflow and DRC are judged from the clock tree, the
 global route and the detailed route on. Runs 17, 19 and 20 are timed at the
 ECO period of 1017.25 ps, and their hold figures are at FF. The figures of
-runs 18 and 20 are those of their sign-off runs.
+runs 18 and 20 are those of their sign-off runs; run 21 gives those of its
+two release runs, ``bwc`` at 1.050 ns and ``bwc_eco`` at 1017.25 ps.
 
 2. RTL freeze
 =============
