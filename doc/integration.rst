@@ -11,10 +11,10 @@ have the same pins, outline, macros, clock tree and function.
 
 Release 1.0 holds both revisions, built by ``make signoff`` of commit
 8299f94 from an empty build folder (run 21, resumed twice on the same
-folder): ``bwc`` at 952.32 MHz gave
-``SIGNOFF PASS`` under the release bars (setup +23.3 ps at SS, hold +2.7 ps
-at FF), and ``bwc_eco`` at 983.04 MHz gave ``SIGNOFF PASS`` under the same bars (setup +10.2 ps,
-hold +2.7 ps, 0.30% of the instances touched). Run 21's databases are the
+folder): ``bwc`` at 952.32 MHz gave ``SIGNOFF PASS`` under the release
+bars (setup +23.3 ps at SS, hold +2.7 ps at FF), and ``bwc_eco`` at
+983.04 MHz gave ``SIGNOFF PASS`` under the same bars (setup +10.2 ps, hold
++2.7 ps, 0.30% of the instances touched). Run 21's databases are the
 same files as those of runs 18 (``bwc``) and 20 (``bwc_eco``), so their
 figures are run 21's. Each measured figure below names the run that gave
 it. Runs 18 to 21 keep the placement, wires and clock tree of run 15, so

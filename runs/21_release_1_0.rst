@@ -130,8 +130,8 @@ The ``bwc_eco`` release run printed, among its checks::
 Against runs 18 (28 passed) and 20 (29 passed), each release run passed
 one check more, ``record``, which those plain runs left out.
 
-3. The Same Databases as Runs 15, 18 and 19
-===========================================
+3. The Same Databases as Runs 15 and 18 to 20
+=============================================
 
 Every database of run 21 that was compared is the same file as the one of
 the incremental build (runs 15, 18, 19 and 20), by sha1:
@@ -177,9 +177,9 @@ check of each run, which allows 2%, passed.
 ==========================
 
 - The run was not one uninterrupted command, and the ECO revision's files
-  were built by a second make beside it (section 1). A single command from
-  an empty folder to the end has not been run at any commit since run 15
-  (whose flow had no swap step).
+  were built by a second make beside it (section 1). No single,
+  uninterrupted command from an empty folder to the end has been run with
+  the flow that has the swap step.
 - The figures were not written again with ``--record``; the recorded
   figures are those of runs 18 and 20, and run 21 equals them.
 - The ECO rounds needed no route, so round 2's sizing, buffering and the

@@ -26,7 +26,7 @@ database by default.
 ## Status
 
 **Release 1.0** (tag `v1.0`): both revisions built from an empty build
-folder by one `make signoff` of commit 8299f94 (run 21), with the ECO
+folder by `make signoff` of commit 8299f94 (run 21), with the ECO
 rounds, every own script and both sign-off runs under the release bars:
 
 - `bwc` at 952.32 MHz: `SIGNOFF PASS`, 29 checks passed
@@ -108,7 +108,7 @@ the fault cases, which must fail. Run records are in
 | Scan chains | 16, each in one clock domain, shifting | 16 chains shift on both revisions (three of 1,086, twelve of 1,087, one of 87) | run 21, `make check-scan` on both final databases |
 | Setup at SS, both modes, extracted, `bwc` | met at 952.32 MHz | +23.3 ps (run 15: -31.8 ps) | run 21 sign-off |
 | Hold at SS and FF, both modes, extracted, `bwc` | met | +2.7 ps (FF) | run 21 sign-off |
-| Setup at the ECO period, routed base, extracted | cells on failing paths well under 4% | -8.4 ps at 1017.25 ps, 7 endpoints, 120 cells (0.10%) | run 18, `make check-eco-margin` |
+| Setup at the ECO period, routed base, extracted | cells on failing paths well under 4% | -8.4 ps at 1017.25 ps, 7 endpoints, 120 cells (0.10%) | run 18 (commit ebda9e8), `make check-eco-margin`; the same database as run 21's |
 | Port registers from the mean clock arrival, extracted | within 52.5 ps (`bwc`), 50.9 ps (`bwc_eco`) | 44.5 ps (project check: 34.9 ps) | run 21, both sign-off runs and `make check-skew` |
 | Slew limit | met | met, 294 ps worst at SS | run 21, both sign-off runs |
 | Clock-pin slew at TT | at most 60 ps | met, 42.0 ps worst | run 21, both sign-off runs |
