@@ -85,7 +85,8 @@ table. Figures marked run 21 come from the release runs of run 21 (commit
 that measured a figure before the layout (placement, starting
 utilization). CI figures are from `.ci/run` on a clean clone of commit
 8411273 with HOME unset (exit 0); `.ci/run` was run again on a clean clone
-of commit 307401e with HOME unset: exit 0 in 36 minutes. Every check
+of commit 307401e with HOME unset: exit 0 in 36 minutes, and on a clean
+clone of commit 850e576 (tag `v1.0`) with HOME unset: exit 0 in 34 minutes. Every check
 printed its pass line, and the only failing lines in its log are those of
 the fault cases, which must fail. Run records are in
 [runs/](runs/README.rst).
@@ -130,7 +131,7 @@ Open items and known weaknesses:
   the same checkout and build folder (section 1 of its record), and the
   ECO revision's files were built by a second make beside it. Every file
   was built by make from the committed files of commit 8299f94.
-- CI takes 31 to 36 minutes against an aim of 20.
+- CI takes 31 to 36 minutes against an aim of 20 (34 on `v1.0`).
 - Round 2's route of sized or added cells has not run since the route of
   run 17 stopped on a scan input pin (DRT-1231) and its repeat in the same
   session did not converge. The rounds needed no route, so that weakness
