@@ -451,3 +451,142 @@ section 3).
        not read again.
    * - A request on the edge after another request.
      - Protocol error, handled as in section 2.3.
+
+8. Revision ``bwc_eco2``: Counter Snapshots
+===========================================
+
+8.1 Function
+------------
+
+The revision ``bwc_eco2`` runs at 983.04 MHz like ``bwc_eco`` and adds counter
+snapshots, so that software can read the event counts of a reporting interval
+with one boundary for all five counters. Everything in sections 1 to 7 holds
+for it, apart from the differences given here. The levels ``bwc`` and
+``bwc_eco`` do not have them.
+
+Writing 1 to ``CTRL`` bit 1 (``COUNT_SNAPSHOT``) with ``s_axil_wstrb[0]``
+high copies ``HIT_COUNT``, ``MISS_COUNT``, ``LATE_COUNT``, ``ERROR_COUNT``
+and ``PROTOCOL_COUNT`` into five snapshot registers and restarts the
+counters, all at one core edge, the snapshot edge. This is the core edge at
+which a write of ``ENABLE`` takes effect, one core cycle after the
+``lite_clk`` edge that accepts the write. An event that a counter counts at
+the snapshot edge belongs to the new interval. The counter then holds 1 after
+that edge, or 2 for a double step of ``PROTOCOL_COUNT``, and the snapshot
+holds the count from before that edge. The snapshots taken since the core
+reset and the live count therefore add up, modulo 2\ :sup:`32`, to the count
+since that reset.
+
+The live counters stay readable and wrap as in section 5.2. Bit 1 reads 0,
+and writing 0 to it has no effect. Writing 1 to bits 0 and 1 together sets
+``ENABLE`` and takes the snapshot at the same edge. A core reset clears the
+counters and the snapshots, and a lite reset changes neither.
+
+8.2 Registers
+-------------
+
+The registers that differ from section 5.2 are listed in the following
+table. An address whose bits 11:2 exceed 14 (0x03C and above) is unmapped,
+with the access behaviour of section 5.1.
+
+======  ===========================  ======  ==========  ========================================
+Offset  Name                         Access  Reset       Bits
+======  ===========================  ======  ==========  ========================================
+0x000   ``CTRL``                     RW1S    0x00000000  [0] ENABLE as in section 5.2,
+                                                         [1] COUNT_SNAPSHOT, write 1 to take a
+                                                         snapshot, reads 0
+0x024   ``CAPABILITY``               RO      0x01200410  as in section 5.2, and [24] snapshots
+                                                         present (1)
+0x028   ``HIT_SNAPSHOT``             RO      0x00000000  ``HIT_COUNT`` at the last snapshot
+0x02C   ``MISS_SNAPSHOT``            RO      0x00000000  ``MISS_COUNT`` at the last snapshot
+0x030   ``LATE_SNAPSHOT``            RO      0x00000000  ``LATE_COUNT`` at the last snapshot
+0x034   ``ERROR_SNAPSHOT``           RO      0x00000000  ``ERROR_COUNT`` at the last snapshot
+0x038   ``PROTOCOL_SNAPSHOT``        RO      0x00000000  ``PROTOCOL_COUNT`` at the last snapshot
+======  ===========================  ======  ==========  ========================================
+
+``CAPABILITY`` bit 24 reads 0 in ``bwc`` and ``bwc_eco``, so software can
+tell the levels apart.
+
+8.3 Interval Length
+-------------------
+
+A counter that wraps within an interval reads an unknown number of wraps,
+so the interval between snapshots must be shorter than the wrap time of
+every counter. The shortest wrap time of each 32-bit counter at 983.04 MHz
+(1.01725 ns a cycle) follows from its highest event rate, as the following
+table gives.
+
+====================  =====================================================  ===============
+Counter               Highest event rate                                     Shortest wrap
+====================  =====================================================  ===============
+``HIT_COUNT``         one every 2 cycles (requests at most every second      8.74 s
+                      cycle, section 2.3)
+``MISS_COUNT``        one every 3 cycles once the 16 queue entries are       13.1 s
+                      taken (each fill is a burst of three beats)
+``LATE_COUNT``        one every 2 cycles, as ``HIT_COUNT``                   8.74 s
+``ERROR_COUNT``       one every 3 cycles (a burst has three beats)           13.1 s
+``PROTOCOL_COUNT``    two a cycle (a request fault and a probe fault)        2.18 s
+====================  =====================================================  ===============
+
+Software that reads every count should therefore take a snapshot at least
+every 2 s, or every 8 s when it does not need ``PROTOCOL_COUNT``.
+
+8.4 Resets
+----------
+
+A core reset clears the snapshots with the counters, and a lite reset leaves
+both unchanged. The rules of section 6 hold for the snapshot write, with the
+outcomes in the following table.
+
+=====================================================  ====================================================
+Case                                                   Outcome
+=====================================================  ====================================================
+read of a snapshot in the first cycle after            accepted and answered with 0
+``rst_n``
+snapshot write in the first cycle after ``rst_n``      accepted and applied. Each snapshot holds the
+                                                       events counted since the reset (``LATE_COUNT``
+                                                       can count requests answered during the tag clear)
+read of a snapshot in the first cycle after            accepted and answered with the snapshot as before
+``lite_rst_n``                                         the reset
+snapshot write in the first cycle after                accepted and applied
+``lite_rst_n``
+=====================================================  ====================================================
+
+8.5 Requests That Meet
+----------------------
+
+The following table adds the meetings of the snapshot write to those of
+section 7. Let w be the ``lite_clk`` edge that accepts the write and s the
+snapshot edge, one core cycle after w.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests that meet
+     - Outcome
+   * - A counter counts an event at edge s (each of the five counters).
+     - The counter holds 1 after s, or 2 for a double step of
+       ``PROTOCOL_COUNT``. The snapshot holds the count from before s, so
+       the event is in the new interval and in no snapshot yet.
+   * - A read of a counter or a snapshot is accepted at edge w.
+     - The read returns the old value: the counter before its restart, or
+       the previous snapshot. A read accepted at any later ``lite_clk``
+       edge returns the new value.
+   * - The write sets ``ENABLE`` (bits 0 and 1 written as 1).
+     - ``ENABLE`` is set and the snapshot taken at edge s.
+   * - ``rst_n`` is sampled low while the write is being accepted.
+     - The write is lost, as in section 6. The reset clears the counters and
+       the snapshots, and they read 0 after it.
+   * - ``rst_n`` is sampled low after edge w.
+     - The snapshot is taken at edge s unless the core domain is already in
+       reset there. Either way the reset then clears the counters and the
+       snapshots.
+   * - ``lite_rst_n`` is sampled low while the write is being accepted, or
+       after it.
+     - A write accepted before the lite reset takes effect (section 6)
+       takes its snapshot once, at edge s. A write whose address and data
+       are sampled while the lite domain is in reset is ignored and takes
+       none. This includes a write whose handshake ends at the first edge
+       of the reset, with the ready signals still high, and that write gets
+       no response. The lite reset itself changes no counter or snapshot,
+       and no write is applied twice.

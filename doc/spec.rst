@@ -12,7 +12,8 @@ time, fetches the beams that it lacks from weight tables in external memory over
 AXI4, and sends each vector to the beamformer in two 1,024-bit beats at a fixed
 latency after the delivery request. The block is one flat level, ``bwc``, in
 ASAP7 at 952.32 MHz. The revision ``bwc_eco`` is the same netlist brought to
-983.04 MHz by timing ECO rounds (section 11).
+983.04 MHz by timing ECO rounds (section 11), and the revision ``bwc_eco2``
+adds counter snapshots to it by a functional ECO (section 12).
 
 A descriptor is written into the lookahead window and probed later. The probe
 folds the beam ID into one of 32 sets of a 4-way store and compares the tags. A
@@ -36,7 +37,8 @@ Hit latency         6 cycles from request to first beat, equal on every hit
 Hit throughput      one beam vector every 2 cycles
 Fill throughput     one line every max(3, 64/L) cycles with no delivery reads
                     pending
-Core clock          952.32 MHz in ``bwc``, 983.04 MHz in ``bwc_eco``
+Core clock          952.32 MHz in ``bwc``, 983.04 MHz in ``bwc_eco`` and
+                    ``bwc_eco2``
 ==================  ==========================================================
 
 The ports, formats, registers and the behaviour seen at them are specified in
@@ -859,3 +861,89 @@ first round swaps threshold voltages, which keeps every wire, and the second
 sizes and buffers only where a miss is left, since its nets must be routed
 again. The hit latency stays 6 cycles, which is 6.10 ns in place of 6.30 ns. The budgets
 of section 9 give both revisions.
+
+12. Functional ECO: ``bwc_eco2``
+================================
+
+12.1 Function
+-------------
+
+Operations software reads the five event counters once per reporting
+interval and needs one boundary for all of them with no event lost at it. In
+``bwc`` and ``bwc_eco`` the counters are read one at a time and cleared only
+by a core reset, which also empties the cache and the window. The revision
+``bwc_eco2`` adds a snapshot write. It copies the five counters into five
+read-only snapshot registers and restarts them at one core edge, and an
+event counted at that edge belongs to the new interval. The registers, the
+rules and the outcomes where requests meet are given in the Bled-BWC
+Interface Specification, section 8.
+
+A clear in place of a snapshot would lose events. Software reads a counter
+and writes the clear in a separate access, and with hits counted on every
+second core edge, a hit counted between the read and the clear falls in
+neither interval.
+
+``bwc_eco2`` runs at 983.04 MHz with the clocks, budgets and limits of
+``bwc_eco`` (section 11). ``bwc`` and ``bwc_eco`` stay as released, and the
+build makes them again to the same databases.
+
+12.2 Logic
+----------
+
+The change lies in ``bwc_csr``, and its RTL and bench changes are patches
+that the build applies to a copy of the released sources. The following
+table lists the logic that it adds.
+
+=============================  ===============================================
+Logic                          Implementation
+=============================  ===============================================
+Snapshot decode                the write apply of ``CTRL`` with byte 0 enabled
+                               and data bit 1 set, from existing flip-flops,
+                               with a full core period
+Snapshot registers             5 x 32 flip-flops with synchronous reset,
+                               loaded through a D-input multiplexer, with no
+                               clock gate
+Counter restart                one gate ahead of each counter flip-flop, so
+                               that the incrementers are kept
+Read multiplexer               five more words into the read data register,
+                               the mapped limit at word 14, and
+                               ``CAPABILITY`` bit 24
+=============================  ===============================================
+
+The counters have no clock gates, so the restart needs no new enable. A
+write cut by a lite reset is applied once or not at all, because the core
+applies a write on the rising edge of its one-cycle write strobe only.
+
+12.3 Gate-Level ECO
+-------------------
+
+The change is made on a copy of the routed ``bwc_eco`` database by a
+scripted gate edit, not by copying resynthesized cones. Every counter cone
+depends on the new control, so a cone copy would replace the five
+incrementers, about 500 cells added and 500 removed, with unsized logic. The
+edit adds the 160 snapshot flip-flops with their multiplexers, one gate on
+each of the 160 counter bits, the decode and the wider read multiplexer,
+about 700 cells or 0.6% of the 115,224 instances. The new registers take the
+names of the patched RTL's netlist, against which the edited database is
+proved equivalent.
+
+The new flip-flops are mux-scan flip-flops spread over the 15 ``clk`` chains,
+so the chains stay balanced. They join existing leaf nets of the clock tree
+near them. New cells are placed beside their loads with every other cell
+locked, only the changed nets are routed, and setup and hold are repaired at
+983.04 MHz on extracted parasitics.
+
+The targets of ``bwc_eco2`` are those of ``bwc_eco`` with the following
+changes.
+
+==============================  ==============================================
+Target                          Value
+==============================  ==============================================
+Instances touched               at most 1.5% of ``bwc_eco``'s, counting added,
+                                removed, resized and moved cells
+SLVT share                      at most 28% of cells
+Frozen from ``bwc_eco``         ports, pins, pin order, outline, the clock
+                                tree apart from the new flip-flops, the
+                                macros, and the layers above M7
+Equivalence                     with the patched RTL's netlist
+==============================  ==============================================
