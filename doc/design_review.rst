@@ -275,14 +275,107 @@ about the change itself, which the section-read part of the bench run
        the flow from synthesis and run 13 was under way on this RTL.
      - none
 
-3. Surviving Mutants
+3. Counter Snapshot Change
+==========================
+
+The change that adds counter snapshots in ``bwc_eco2`` (Bled-BWC
+Specification, section 12) was reviewed on the requirements, the plan's first
+version, in which ``CTRL`` bit 1 cleared the five counters, the released
+interface and the register block. The plan was then fixed. The following
+table lists the findings, numbered on from the first review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 13
+     - Software reads a counter and writes the clear in a separate access.
+       With hits counted on every second core edge, a hit counted at the
+       edge that accepts the read (value N returned, counter N+1) is wiped
+       by the clear one core edge later and falls in neither interval.
+       Counters read later in the same sweep lose more.
+     - high
+     - The write copies all five counters into snapshot registers and
+       restarts them at one edge, and an event counted at that edge
+       belongs to the new interval.
+     - ``bwc_eco2`` bench: ``workload`` (full-rate hits), ``fill_rate``
+       (misses), ``errors`` (error bursts and late deliveries),
+       ``protocol`` (double steps), ``collisions``, each summing the
+       snapshots against the count since reset, with an event on the
+       snapshot edge for each counter
+   * - 14
+     - Copying resynthesized cones gives no small ECO. Every counter bit
+       depends on the new control, so every counter cone differs from the
+       frozen netlist, and a cone copy replaces all five incrementers
+       (about 500 cells added and 500 removed, unsized logic).
+     - medium
+     - A scripted gate edit keeps the incrementers, adds one gate ahead of
+       each counter flip-flop, and is proved equivalent to the patched
+       RTL's netlist.
+     - ``make check-eco2-touched`` (at most 1.5%), the sign-off goal
+       ``eco_touched_pct``, and ``equiv`` on each round
+       (``make eco2-checks``)
+   * - 15
+     - The repair after routing peaked at 46.0 GB (run 15) of 47 GB, so a
+       sign-off run beside it runs out of memory, and a sequential build of
+       three levels adds up to about 7 h 52 min before any second repair
+       round.
+     - medium
+     - Every detailed route and reroute runs alone, the other steps go side
+       by side, and the release build may run in parts resumed by make,
+       each part recorded.
+     - the release 1.1 build record, with the time and peak memory of each
+       stage (run 22 for its first part)
+   * - 16
+     - At 983.04 MHz with one hit every two cycles, ``HIT_COUNT`` wraps
+       after 8.74 s, so a longer interval reads an unknown number of
+       wraps.
+     - medium
+     - The interface gives each counter's shortest wrap time, which bounds
+       the snapshot interval.
+     - Bled-BWC Interface Specification, section 8.3, from the 32-bit
+       width and the rates of its sections 2.3 and 6; ``workload``
+       measures the hit rate
+   * - 17
+     - Macros are not a kind of the ``[frozen]`` table, so an entry for
+       them would be rejected or would not check them.
+     - low
+     - The project's touched check holds the macros' masters, places and
+       orientations, as for ``bwc_eco``.
+     - ``make check-eco2-touched`` and ``make check-eco2-touched-fault``
+       (a copy with one data macro mirrored)
+
+The review found these points sound: the snapshot write and an ``ENABLE``
+write take effect at the same core edge, a write cut by a lite reset is
+applied once or not at all, a core reset during or after the write clears
+the counters, the decode needs no flip-flop, the counters have no clock
+gates, the decode path has a full core period, and the touched and SLVT
+shares stay within their limits. It did not check the slack and hold of the
+new paths, nor whether OpenROAD repeats a database at another thread count.
+
+The bench places a lite reset at five offsets around the snapshot write, but
+it does not place a core reset at the snapshot write's edges. The rows of
+the interface's section 8.5 for a core reset during or just after the write
+therefore rest on the reset checks that read every counter and snapshot as
+0 afterwards, not on a test at those edges.
+
+4. Surviving Mutants
 ====================
 
 The sign-off mutation check kills 28 of its 30 mutants. The two survivors
 were studied against the RTL, and each was run as a hand-made mutant copy
 through all twelve bench runs (outside the repository). Neither can be
 killed by a bench case, so both stay listed as known weaknesses of the
-bench, as the following table shows.
+bench, as the following table shows. On the RTL of ``bwc_eco2`` the check
+drew another set of 30 and also killed 28. Its two survivors are the same
+faults as survivors 11 and 28 below (numbered 11 and 29 in that draw), and
+every mutant in the changed logic of ``bwc_csr`` was killed or proved
+equivalent (``signoff run signoff/bwc_eco2.toml --only coverage,mutants``).
 
 .. list-table::
    :header-rows: 1
