@@ -296,10 +296,10 @@ check-placed-fault: $(BUILD)/placed.odb
 signoff-early: $(BUILD)/placed.odb
 	signoff run signoff/$(DESIGN).toml -j 4 --early $(BUILD)/placed.odb
 
-# The full sign-off of both revisions: the layout to GDS and views, the
+# The full sign-off of the three levels: the layout to GDS and views, the
 # project's own scripts with their fault cases, and the command, then the
-# ECO rounds and their sign-off. Every step runs, and the target fails if
-# any of them failed.
+# timing ECO rounds and the counter snapshot edit with their sign-off.
+# Every step runs, and the target fails if any of them failed.
 SIGNOFF_SCRIPTS := check-floorplan check-floorplan-fault check-floorplan-gap-fault check-placed check-placed-fault \
                    check-targets-fault check-skew-fault check-skew-routed-fault check-scan-fault check-views-fault \
                    xcheck xcheck-selftest
@@ -318,6 +318,7 @@ signoff: views-bwc
 	$(MAKE) --no-print-directory check-skew $(SIGNOFF_FINAL) || failed="$$failed check-skew"; \
 	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory signoff-eco || failed="$$failed signoff-eco"; \
+	$(MAKE) --no-print-directory signoff-eco2 || failed="$$failed signoff-eco2"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
@@ -340,14 +341,23 @@ rc-correlation:
 ci-flow: place check-floorplan check-floorplan-fault check-floorplan-gap-fault check-placed check-placed-fault check-targets check-targets-fault check-scan signoff-early
 
 # Lock, bench, coverage and mutants on the RTL, in a folder of their own
+GATE_THREADS ?= 6
+
 signoff-gate:
-	signoff run signoff/$(DESIGN).toml -j 6 --out build/signoff/gate --only lock,design,bench,coverage,mutants
+	signoff run signoff/$(DESIGN).toml -j $(GATE_THREADS) --out build/signoff/gate --only lock,design,bench,coverage,mutants
 
 ci-front: signoff-gate xcheck xcheck-selftest
 
-# The front checks and the flow run side by side
+# The same on the patched RTL of bwc_eco2
+.PHONY: ci-front-eco2
+
+ci-front-eco2: signoff-gate-eco2 xcheck-eco2 xcheck-selftest-eco2
+
+# Both front checks and the flow run side by side. The flow's steps take
+# 8 of the 15 cores, and the two front runs share the other seven.
 ci:
-	$(MAKE) --no-print-directory -j 2 --output-sync=recurse ci-front ci-flow
+	$(MAKE) --no-print-directory -j 3 --output-sync=recurse ci-flow ci-front ci-front-eco2 \
+	  GATE_THREADS=4 ECO2_GATE_THREADS=3
 
 clean:
 	rm -rf $(BUILD)
@@ -357,4 +367,7 @@ clean:
 -include flow/scan.mk
 -include flow/eco.mk
 -include flow/eco_checks.mk
+-include flow/eco2_front.mk
+-include flow/eco2_checks.mk
+-include flow/eco2.mk
 -include flow/views.mk
