@@ -3,7 +3,8 @@
 # Hand-off views of the base and ECO revisions
 # ============================================================================
 
-# The ECO revision's folder comes from eco.mk, which is read first
+# The ECO revisions' folders come from eco.mk and eco2.mk, which are read
+# first
 VIEW_CORNERS := slow typical fast
 
 .PHONY: views-bwc views-eco check-views check-views-bwc check-views-eco check-views-fault
@@ -40,7 +41,8 @@ VIEW_RUN = $(ORFS) WORK_HOME=$(ROOT)/$* ASAP7_USE_VT="$(VIEW_VT)" run RUN_SCRIPT
 
 # One session a corner and mode, so that no view mixes two of them. The
 # slow session extracts, and the typical and fast ones take its SPEF.
-$(BUILD)/views/$(DESIGN).lef $(ECO_BUILD)/views/$(DESIGN).lef: %/views/$(DESIGN).lef: %/final.gds flow/lib/views.tcl flow/views.mk
+$(BUILD)/views/$(DESIGN).lef $(ECO_BUILD)/views/$(DESIGN).lef $(ECO2_BUILD)/views/$(DESIGN).lef: \
+  %/views/$(DESIGN).lef: %/final.gds flow/lib/views.tcl flow/views.mk
 	mkdir -p $*/views
 	cp $*/final.gds $*/views/$(DESIGN).gds
 	$(VIEW_RUN) RUN_LOG_NAME_STEM=views_slow_func VIEW_CORNER=slow VIEW_MODE=func VIEW_SDC="$(VIEW_FUNC_SDC)"

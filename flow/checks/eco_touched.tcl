@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] verdict.tcl]
 source [file join [file dirname [info script]] cells.tcl]
 
 # Targets
-set touched_limit 4.0
+set touched_limit [expr {[info exists ::env(TOUCHED_LIMIT)] ? $::env(TOUCHED_LIMIT) : 4.0}]
 set slvt_limit    28.0
 
 # Master, place and orientation of every instance. Fill, decap and taps are
