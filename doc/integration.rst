@@ -3,15 +3,18 @@ Bled-BWC Integration Notes
 ============================
 
 Bled-BWC is a flat hard block, ``bwc``, with a second revision ``bwc_eco`` for
-the faster core clock. It takes section descriptors and delivery requests from
-the C-plane parser on its west edge, sends weight vectors to the beamformer on
+the faster core clock and a third, ``bwc_eco2``, that adds counter snapshots
+at that clock. It takes section descriptors and delivery requests from the
+C-plane parser on its west edge, sends weight vectors to the beamformer on
 its east edge, reads weight records from external memory over AXI4 on its
-north edge and is configured over AXI4-Lite on its south edge. Both revisions
-have the same pins, outline, macros, clock tree and function.
+north edge and is configured over AXI4-Lite on its south edge. The three
+levels have the same pins, outline, macros and clock tree. ``bwc`` and
+``bwc_eco`` have the same function, and ``bwc_eco2`` differs from them only
+in the registers of the Bled-BWC Interface Specification, section 8.
 
-Release 1.0 holds both revisions, built by ``make signoff`` of commit
-8299f94 from an empty build folder (run 21, resumed twice on the same
-folder): ``bwc`` at 952.32 MHz gave ``SIGNOFF PASS`` under the release
+Release 1.0 is commit 850e576. It holds both revisions, built by ``make
+signoff`` of commit 8299f94 from an empty build folder (run 21, resumed
+twice on the same folder): ``bwc`` at 952.32 MHz gave ``SIGNOFF PASS`` under the release
 bars (setup +23.3 ps at SS, hold +2.7 ps at FF), and ``bwc_eco`` at
 983.04 MHz gave ``SIGNOFF PASS`` under the same bars (setup +10.2 ps, hold
 +2.7 ps, 0.30% of the instances touched). Run 21's databases are the
@@ -19,7 +22,8 @@ same files as those of runs 18 (``bwc``) and 20 (``bwc_eco``), so their
 figures are run 21's. Each measured figure below names the run that gave
 it. Runs 18 to 21 keep the placement, wires and clock tree of run 15, so
 figures read from run 15's layout (pins, supply pins, chains, skew) hold
-for them.
+for them. ``bwc_eco2`` is not signed off yet, and section 8 gives its
+state.
 
 1. Clocks
 =========
@@ -370,7 +374,10 @@ lists each chain's clock, length and polarity in its scan chain report at
 global placement (``scan_chains.rpt``), and ``make check-scan`` traces the
 chains in the netlist of a database and shifts through every one of them. The
 ``bwc_eco`` logic, scan included, is held equivalent to the frozen netlist of
-``bwc``, so its chains are the same.
+``bwc``, so its chains are the same. ``bwc_eco2`` adds its 160 snapshot
+flip-flops to the 15 ``clk`` chains, shortest chain first, so that seven of
+them hold 1,098 flip-flops and eight hold 1,097. Its own flow writes the
+chain report of its database.
 
 7. Hand-off Views
 =================
@@ -410,46 +417,65 @@ SPEF are written but not read back.
 ============
 
 ``bwc_eco`` is ``bwc`` brought to 983.04 MHz by timing ECO rounds on the routed
-base database. The two revisions differ as listed in the following table.
+base database, and ``bwc_eco2`` is ``bwc_eco`` with counter snapshots added by
+a gate edit of its final database. The levels differ as listed in the
+following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 36 36
+   :widths: 19 27 27 27
 
    * - Item
      - ``bwc``
      - ``bwc_eco``
+     - ``bwc_eco2``
    * - ``clk`` period
      - 1.0500 ns (952.32 MHz)
      - 1.0173 ns (983.04 MHz)
+     - as ``bwc_eco``
    * - ``lite_clk`` period
      - 2.1000 ns
      - 2.0345 ns, twice the ``clk`` period
+     - as ``bwc_eco``
    * - Setup uncertainty
      - 31.5 ps on ``clk``, 63 ps on ``lite_clk``
+     - the same
      - the same
    * - Port budgets
      - section 4, at the base periods
      - section 4, recomputed at the ECO periods
+     - as ``bwc_eco``
    * - Hit latency
      - 6 cycles, 6.30 ns
      - 6 cycles, 6.10 ns
+     - as ``bwc_eco``
+   * - Function
+     - Bled-BWC Interface Specification, sections 1 to 7
+     - as ``bwc``
+     - as ``bwc``, with the counter snapshots of section 8 and
+       ``CAPABILITY`` bit 24 set
    * - Cells
      - as built by the flow, LVT with 66 cells swapped to SLVT after the
        repair on the routed database (run 18)
      - ``bwc`` with 350 more cells swapped to SLVT (0.30% of the instances,
        run 19); the rules allow resizing, swaps, buffers and moves on at
        most 4% of the instances, with SLVT at most 28% of the cells
+     - ``bwc_eco`` with about 720 cells added by the gate edit (160
+       snapshot flip-flops), and the repair's cells; at most 1.5% of the
+       instances touched
    * - Port-register skew limit
      - 52.5 ps
      - 50.9 ps, with the clock tree of ``bwc``
+     - as ``bwc_eco``
    * - Equivalence
      - to the RTL
      - each round to the frozen netlist of ``bwc``, scan included
+     - the edit and each round to the netlist of the patched RTL
 
-The pins, outline, macros, clock tree, logic function and the grid on M8 and
-M9 are frozen. The rules of section 2, the pins of section 3, the supply pins
-of section 5 and the chains of section 6 therefore hold for both revisions.
+The pins, outline, macros, clock tree and the grid on M8 and M9 are frozen in
+both ECO revisions, and the logic function in ``bwc_eco``. The rules of
+section 2, the pins of section 3 and the supply pins of section 5 therefore
+hold for all three levels, and the chains of section 6 as stated there.
 
 The routed base of run 18, timed at the ECO period with extracted
 parasitics, misses setup by 8.4 ps on 7 endpoints, with 120 distinct cells
@@ -461,6 +487,11 @@ the frozen one. The sign-off of ``bwc_eco`` (run 20) measured setup
 +10.2 ps at SS, hold +2.7 ps at FF, port registers within 44.5 ps of the
 mean arrival, 106.4 mW, 2.85% drop, 0.30% of the instances touched and
 SLVT 0.3% of the cells, with no change to the frozen base.
+
+``bwc_eco2`` is not signed off. Its RTL and bench patches pass the bench,
+coverage and mutation checks of the sign-off command, and its gate edit
+has run only on a copy of the base's database after clock tree synthesis.
+The README gives its current state.
 
 9. Estimates
 ============

@@ -9,7 +9,8 @@ six cycles after the delivery request. It holds 128 beams in eight
 256x128 SRAMs, with two 32x46 tag register files and a 64x64 lookahead
 window. The block is one flat level, `bwc`, in ASAP7 at 952.32 MHz. The
 revision `bwc_eco` at 983.04 MHz is reached by timing ECO rounds on the
-routed base.
+routed base, and the revision `bwc_eco2` adds counter snapshots to it by a
+functional ECO.
 
 ![Layout of bwc, run 18](runs/final_layout.png)
 
@@ -23,11 +24,23 @@ buffer to the tree cells that it drives, with the leaf buffers marked in
 orange. Signal wires are not drawn. `make picture` draws it from the final
 database by default.
 
+## Revisions
+
+The three levels are listed in the following table.
+
+| Level | Core clock | Function | Status |
+|---|---|---|---|
+| `bwc` | 952.32 MHz | as specified (interface sections 1 to 7) | release 1.0, commit 850e576: `SIGNOFF PASS` |
+| `bwc_eco` | 983.04 MHz | as `bwc` | release 1.0, commit 850e576: `SIGNOFF PASS` |
+| `bwc_eco2` | 983.04 MHz | as `bwc`, with five counter snapshot registers and `CAPABILITY` bit 24 (interface section 8) | release 1.1 under way, not signed off: RTL and bench patches pass the front checks; the gate edit has run on a copy of the base after clock tree synthesis only |
+
 ## Status
 
-**Release 1.0** (tag `v1.0`): both revisions built from an empty build
-folder by `make signoff` of commit 8299f94 (run 21), with the ECO
-rounds, every own script and both sign-off runs under the release bars:
+**Release 1.0** is commit 850e576, which this README names by its
+commit, since no release tag is in the repository. Both revisions were
+built from an empty build folder by `make signoff` of commit 8299f94
+(run 21), with the ECO rounds, every own script and both sign-off runs
+under the release bars:
 
 - `bwc` at 952.32 MHz: `SIGNOFF PASS`, 29 checks passed
   (`signoff run signoff/bwc.toml -j 8 --release`), setup +23.3 ps at SS,
@@ -39,9 +52,9 @@ rounds, every own script and both sign-off runs under the release bars:
 - `make signoff` ended with `make signoff: every step passed`.
 
 Only a `SIGNOFF PASS` of the `signoff` command counts as sign-off, and the
-block is one flat level, so its sign-off timing is the flat timing. The
-tag is on the commit that states the release; it differs from commit
-8299f94 only in documents and records. See
+block is one flat level, so its sign-off timing is the flat timing. Commit
+850e576 states the release; it differs from commit 8299f94 only in
+documents and records. See
 [runs/21_release_1_0.rst](runs/21_release_1_0.rst).
 
 How run 21 ran: `make signoff` was started on an empty build folder at
@@ -78,6 +91,32 @@ are therefore run 21's and those runs' alike.
 `signoff/pending` is empty, and the testbench has no failing run, so
 `tb/pending` does not exist.
 
+**Release 1.1** adds the level `bwc_eco2` and is under way. It is not
+signed off, and no `make signoff` of the three levels has run. Run 22
+records its first part, as far as it has gone:
+
+- The specification and interface give the change as a difference of
+  `bwc_eco2` (specification section 12, interface section 8), and the
+  design review its findings 13 to 17.
+- The RTL change and the bench and reference-model change are patches in
+  `eco/bwc_eco2/`, which make applies to a copy of `rtl/`, `tb/` and
+  `model/`. On the patched copy the sign-off command's `lock`, `design`,
+  `bench`, `coverage` and `mutants` checks pass, with 99.86% of lines,
+  98.63% of branches, 28 of 30 mutants of all modules and 20 of 20 of the
+  control logic; the four-state check passes too.
+- The gate edit (`eco/bwc_eco2/edit.tcl`) has run only on a copy of the
+  base's database after clock tree synthesis, where it added 720 cells,
+  placed them legally with every other cell locked, and gave 16 shifting
+  chains. The sign-off command's `equiv` proved 16,548 of the 16,549
+  registers there against the patched RTL's netlist and left one register
+  outside the edit, `u_deliver.compare_section[1]`, undecided, so it
+  failed. The route of the changed nets, the repair rounds, the final
+  database and the sign-off of `bwc_eco2` have not run.
+- For the databases that `bwc_eco2` starts from, `make eco` was started
+  at commit a87e7aa, whose flow is release 1.0's, on an empty build
+  folder. Its routed base is the same file as release 1.0's (sha1
+  18c040d5...).
+
 The measured results are compared with the targets in the following
 table. Figures marked run 21 come from the release runs of run 21 (commit
 8299f94) and its own scripts, whose figures equal those recorded in
@@ -86,7 +125,7 @@ that measured a figure before the layout (placement, starting
 utilization). CI figures are from `.ci/run` on a clean clone of commit
 8411273 with HOME unset (exit 0); `.ci/run` was run again on a clean clone
 of commit 307401e with HOME unset: exit 0 in 36 minutes, and on a clean
-clone of commit 850e576 (tag `v1.0`) with HOME unset: exit 0 in 34 minutes. Every check
+clone of commit 850e576 (release 1.0) with HOME unset: exit 0 in 34 minutes. Every check
 printed its pass line, and the only failing lines in its log are those of
 the fault cases, which must fail. Run records are in
 [runs/](runs/README.rst).
@@ -123,15 +162,40 @@ the fault cases, which must fail. Run records are in
 | ECO: equivalence with the frozen netlist | equivalent, each round | pass, rounds 1 and 2 and the final database | run 21, sign-off command `equiv` |
 | ECO: frozen macros, pins, outline, clock tree | unchanged | 0 changes | run 21 sign-off `frozen` |
 | ECO: sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, release bars | run 21 sign-off |
-| Release 1.0 | clean `make signoff`, both revisions, `--release`, tag `v1.0` | made: `make signoff` of 8299f94 from an empty build folder, both revisions `SIGNOFF PASS` under `--release`, tag `v1.0` | run 21 |
+| `bwc_eco2`: bench at 983.04 MHz on the patched RTL | every run passes | pass, 12 runs (sign-off `bench` 16 of 16 items) | run 22 |
+| `bwc_eco2`: line and branch coverage | at least 90% each | 99.86% lines, 98.63% branches | run 22, signoff coverage |
+| `bwc_eco2`: mutants caught | at least 26 of 30, and 14 of 20 in the control logic | 28 of 30, 20 of 20 | run 22, signoff mutants |
+| `bwc_eco2`: touched instances against `bwc_eco` | at most 1.5% | not measured on the `bwc_eco` database (0.90% on the trial copy) | run 22 |
+| `bwc_eco2`: SLVT share | at most 28% | not measured | none yet |
+| `bwc_eco2`: setup and hold at 983.04 MHz, both modes, extracted | met | not measured | none yet |
+| `bwc_eco2`: equivalence with the patched RTL's netlist | equivalent, the edit and each round | not run on the `bwc_eco` database (trial copy: 16,548 of 16,549 registers, one undecided) | run 22 |
+| `bwc_eco2`: sign-off | `SIGNOFF PASS` | not run | none yet |
+| Release 1.1 | clean `make signoff`, three levels | not made | run 22 |
+| Release 1.0 | clean `make signoff`, both revisions, `--release` | made: `make signoff` of 8299f94 from an empty build folder, both revisions `SIGNOFF PASS` under `--release`; release commit 850e576 | run 21 |
 
 Open items and known weaknesses:
+
+- `bwc_eco2` is not signed off: its gate edit has not run on the `bwc_eco`
+  database, and its route, repair rounds, own scripts on the final
+  database and sign-off run are still to come. On the trial database the
+  sign-off command's `equiv` left one register outside the edit undecided
+  (`u_deliver.compare_section[1]`), which the final database may repeat.
+- The counter flip-flops of `bwc_eco2` take the names of the patched
+  RTL's netlist, whose cell suffix differs, because `equiv` pairs
+  registers by name. Each renamed cell counts as removed and added in the
+  touched figures, and the `[frozen]` table of `bwc_eco2` lists the
+  counters with the new flip-flops as clock tree exceptions.
+- The bench of `bwc_eco2` places a lite reset at five offsets around the
+  snapshot write but no core reset at the write's own edges.
+- With seeds other than the default, `pinned_set` fails on seeds 6, 10, 11
+  and 13 ("late, expected a hit"), on the released RTL and bench as on the
+  patched ones. The sign-off command runs the default seed.
 
 - Run 21 was not one uninterrupted command: it was started three times on
   the same checkout and build folder (section 1 of its record), and the
   ECO revision's files were built by a second make beside it. Every file
   was built by make from the committed files of commit 8299f94.
-- CI takes 31 to 36 minutes against an aim of 20 (34 on `v1.0`).
+- CI takes 31 to 36 minutes against an aim of 20 (34 on commit 850e576).
 - Round 2's route of sized or added cells has not run since the route of
   run 17 stopped on a scan input pin (DRT-1231) and its repeat in the same
   session did not converge. The rounds needed no route, so that weakness
@@ -173,8 +237,11 @@ The project needs these tools on the machine, and CI stops if one is missing:
 | `make eco-checks` | the checks of each ECO round: timing at the ECO period in both modes at SS and FF, the touched and SLVT shares, and the sign-off command's equivalence proof against the frozen netlist |
 | `make check-eco-margin`, `make check-eco-touched` | a routed database timed at the ECO period with extracted parasitics, and the touched and SLVT shares of the ECO against the frozen base |
 | `make rc-correlation` | the global route's wire estimate against extraction on the 200 worst endpoints |
-| `make signoff` | both revisions: the whole flow to GDS and views, the own checks with their fault cases (floorplan, placement, targets, skew and insertion, scan shift on the final database, views, four-state reset) and the full sign-off run of `bwc`, then `make signoff-eco`; `SIGNOFF_FLAGS=--release` makes both sign-off runs release runs, `SIGNOFF_FLAGS=--record` records their figures |
+| `make signoff` | the three levels: the whole flow to GDS and views, the own checks with their fault cases (floorplan, placement, targets, skew and insertion, scan shift on the final database, views, four-state reset) and the full sign-off run of `bwc`, then `make signoff-eco` and `make signoff-eco2`; `SIGNOFF_FLAGS=--release` makes the sign-off runs release runs, `SIGNOFF_FLAGS=--record` records their figures |
 | `make signoff-eco` | the ECO rounds and their checks, the views of `bwc_eco`, the touched, margin and scan checks on its final database with their fault cases, and its full sign-off run |
+| `make eco2-source`, `make bench-eco2`, `make signoff-gate-eco2` | the patched copy of `rtl/`, `tb/` and `model/` for `bwc_eco2`, its bench at the ECO period, and the sign-off command's front checks on it |
+| `make eco2` | the `bwc_eco2` gate edit on a copy of the `bwc_eco` final database, the route of the changed nets, the repair rounds, and the revision's final report and GDS |
+| `make signoff-eco2` | the `bwc_eco2` round checks, views, touched, margin, scan and skew checks with their fault cases, and its full sign-off run |
 
 The build folder is `build/`. A full `make signoff` takes hours and runs
 outside CI.
@@ -187,8 +254,8 @@ outside CI.
 | `model/` | the reference model used by the testbench, the SRAM simulation models and the Murphi models |
 | `tb/` | the self-checking testbench and the four-state check |
 | `flow/` | constraints by mode, the Tcl flow per stage, and the floorplan, placement and target checks |
-| `eco/` | the timing ECO rounds of `bwc_eco` |
-| `signoff/` | the sign-off configurations of `bwc` and `bwc_eco` and the specification's locked limits |
+| `eco/` | the timing ECO rounds of `bwc_eco`, and the RTL and bench patches and the gate edit of `bwc_eco2` |
+| `signoff/` | the sign-off configurations of `bwc`, `bwc_eco` and `bwc_eco2` and the specification's locked limits |
 | `doc/` | specification, interface, integration notes, design review and protocol models |
 | `runs/` | run table, run records and the layout picture |
 | `tests/cases/` | inputs that the project's own checks are seen to fail on, and the Murphi counterexamples |
