@@ -370,4 +370,5 @@ clean:
 -include flow/eco2_front.mk
 -include flow/eco2_checks.mk
 -include flow/eco2.mk
+-include flow/eco2_equiv.mk
 -include flow/views.mk

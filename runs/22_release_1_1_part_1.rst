@@ -28,13 +28,32 @@ Placement                             09:24       10 min 35 s  1.7 GB
 Clock tree and its repair             09:47       22 min 32 s  2.5 GB
 Global route and its repair           10:10       23 min 51 s  4.0 GB
 Detailed route                        11:52       1 h 41 min   42.4 GB
+Repair after routing (its detailed    13:00       1 h 8 min    45.8 GB
+route of 1,371 nets: 53 min 55 s)
+Threshold voltage swaps               13:04       4 min        not logged
+Fill, final report, GDS               13:11       7 min        4.3 GB
+ECO rounds 1 and 2                    13:20       9 min        not logged
+ECO final report and GDS              13:27       6 min        4.3 GB
 ====================================  ==========  ===========  ============
 
-The detailed route gave the same violation count as runs 15 and 21 in each
-iteration it was compared at (54,476, 15,001 and 13,282), and its database
-is the same file as release 1.0's::
+The detailed routes gave the same violation counts as runs 15 and 21 in the
+iterations compared (54,476, 15,001 and 13,282 for the base, 14,384, 1,744,
+1,147, 3, 3 and 0 in the repair), and every database is the same file as
+release 1.0's:
 
-   18c040d5acfb77db932f1cba9bf70dd414d940ad  build/bwc/routed.odb
+============================  =========================================
+Database                      sha1
+============================  =========================================
+``build/bwc/routed.odb``      18c040d5acfb77db932f1cba9bf70dd414d940ad
+``build/bwc/repaired.odb``    9e7e990560cb7ee9192223da492c4ccd0699eb96
+``build/bwc/final.odb``       45fc41cfe6f897d987bb8d18b33caf25b970638f
+``build/bwc_eco/round_1.odb``,  97119e34b362ab58ccfd874678759bf0bb4d0bbe
+``round_2.odb``, ``final.odb``
+``build/bwc_eco/frozen.v``    a8ae693e08206884ae27a45c8435014257fdc8f2
+============================  =========================================
+
+``make eco`` ended at 13:27, 4 h 18 min after its start. No sign-off run,
+view or own check of ``bwc`` or ``bwc_eco`` ran in this part.
 
 The detailed route ran alone, with the front-end work of ``bwc_eco2`` (one
 Verilator build or one small OpenROAD session at a time, under 4 GB)

@@ -32,7 +32,7 @@ The three levels are listed in the following table.
 |---|---|---|---|
 | `bwc` | 952.32 MHz | as specified (interface sections 1 to 7) | release 1.0, commit 850e576: `SIGNOFF PASS` |
 | `bwc_eco` | 983.04 MHz | as `bwc` | release 1.0, commit 850e576: `SIGNOFF PASS` |
-| `bwc_eco2` | 983.04 MHz | as `bwc`, with five counter snapshot registers and `CAPABILITY` bit 24 (interface section 8) | release 1.1 under way, not signed off: RTL and bench patches pass the front checks; the gate edit has run on a copy of the base after clock tree synthesis only |
+| `bwc_eco2` | 983.04 MHz | as `bwc`, with five counter snapshot registers and `CAPABILITY` bit 24 (interface section 8) | release 1.1 under way, not signed off: RTL and bench patches pass the front checks; the gate edit and the route of its changed nets ran on the `bwc_eco` database (run 23), and the repair rounds are under way |
 
 ## Status
 
@@ -104,14 +104,21 @@ records its first part, as far as it has gone:
   `bench`, `coverage` and `mutants` checks pass, with 99.86% of lines,
   98.63% of branches, 28 of 30 mutants of all modules and 20 of 20 of the
   control logic; the four-state check passes too.
-- The gate edit (`eco/bwc_eco2/edit.tcl`) has run only on a copy of the
-  base's database after clock tree synthesis, where it added 720 cells,
-  placed them legally with every other cell locked, and gave 16 shifting
-  chains. The sign-off command's `equiv` proved 16,548 of the 16,549
-  registers there against the patched RTL's netlist and left one register
+- The gate edit (`eco/bwc_eco2/edit.tcl`) ran first on a copy of the
+  base's database after clock tree synthesis (run 22), then on the
+  `bwc_eco` final database (run 23): 720 cells added, placed legally with
+  every other cell locked, 0.89% of the instances touched. The route of
+  its 1,208 changed nets, with every other net held as fixed wiring,
+  converged to 0 violations in 14 minutes at 16.2 GB, with no DRT-1231
+  stop. Routed and extracted, the edit misses setup by 2.5 ps and hold by
+  47.6 ps on a new scan input, and repair round 1 is under way.
+- The sign-off command's `equiv` proved 16,548 of the 16,549 registers of
+  the edit against the patched RTL's netlist and left one register
   outside the edit, `u_deliver.compare_section[1]`, undecided, so it
-  failed. The route of the changed nets, the repair rounds, the final
-  database and the sign-off of `bwc_eco2` have not run.
+  failed. The project's own proof of that register
+  (`make check-eco2-equiv-points`) proved it equal, and its fault case
+  gives a counterexample. The final database, its own checks and the
+  sign-off run of `bwc_eco2` have not run.
 - For the databases that `bwc_eco2` starts from, `make eco` was started
   at commit a87e7aa, whose flow is release 1.0's, on an empty build
   folder. Its routed base is the same file as release 1.0's (sha1
@@ -125,7 +132,9 @@ that measured a figure before the layout (placement, starting
 utilization). CI figures are from `.ci/run` on a clean clone of commit
 8411273 with HOME unset (exit 0); `.ci/run` was run again on a clean clone
 of commit 307401e with HOME unset: exit 0 in 36 minutes, and on a clean
-clone of commit 850e576 (release 1.0) with HOME unset: exit 0 in 34 minutes. Every check
+clone of commit 850e576 (release 1.0) with HOME unset: exit 0 in 34 minutes,
+and on a clean clone of commit 2417fa9, which adds the front checks of
+`bwc_eco2`, with HOME unset: exit 0 in 25 minutes (1,480 s). Every check
 printed its pass line, and the only failing lines in its log are those of
 the fault cases, which must fail. Run records are in
 [runs/](runs/README.rst).
@@ -175,11 +184,11 @@ the fault cases, which must fail. Run records are in
 
 Open items and known weaknesses:
 
-- `bwc_eco2` is not signed off: its gate edit has not run on the `bwc_eco`
-  database, and its route, repair rounds, own scripts on the final
-  database and sign-off run are still to come. On the trial database the
+- `bwc_eco2` is not signed off: its repair rounds, final database, own
+  scripts on it and sign-off run are still to come. On the edit the
   sign-off command's `equiv` left one register outside the edit undecided
-  (`u_deliver.compare_section[1]`), which the final database may repeat.
+  (`u_deliver.compare_section[1]`), which the final database may repeat;
+  the project's own proof stands in for that register only.
 - The counter flip-flops of `bwc_eco2` take the names of the patched
   RTL's netlist, whose cell suffix differs, because `equiv` pairs
   registers by name. Each renamed cell counts as removed and added in the
@@ -195,7 +204,8 @@ Open items and known weaknesses:
   the same checkout and build folder (section 1 of its record), and the
   ECO revision's files were built by a second make beside it. Every file
   was built by make from the committed files of commit 8299f94.
-- CI takes 31 to 36 minutes against an aim of 20 (34 on commit 850e576).
+- CI takes 25 minutes on commit 2417fa9 (31 to 36 minutes before, with
+  fewer checks side by side) against an aim of 20.
 - Round 2's route of sized or added cells has not run since the route of
   run 17 stopped on a scan input pin (DRT-1231) and its repeat in the same
   session did not converge. The rounds needed no route, so that weakness
