@@ -489,9 +489,11 @@ mean arrival, 106.4 mW, 2.85% drop, 0.30% of the instances touched and
 SLVT 0.3% of the cells, with no change to the frozen base.
 
 ``bwc_eco2`` is not signed off. Its RTL and bench patches pass the bench,
-coverage and mutation checks of the sign-off command, and its gate edit
-has run only on a copy of the base's database after clock tree synthesis.
-The README gives its current state.
+coverage and mutation checks of the sign-off command. Its gate edit ran on
+the ``bwc_eco`` final database, and the route of the 1,208 changed nets
+converged with no violation (run 23). The repair rounds, the final
+database and its sign-off are still to come, and the README gives the
+current state.
 
 9. Estimates
 ============
