@@ -216,11 +216,12 @@ proc eco2_over_footprint {bins x1 y1 x2 y2} {
 
 # Every routed signal net outside the list becomes a special net with the
 # same metal as special wiring, and its own wire is detached. Nets with
-# metal on M1 or M2 over an edited cell, where the cells' pins are, stay
-# routed nets, so that the router can move them off those pins, and lose
-# their wire if it meets a pin on a gcell line. The guides of held nets go, since the router
-# stops on guides of a net that it does not route (DRT-0218). Returns the
-# detached wires by net, for eco2_release.
+# metal on M1 to M3 over or beside an edited cell, where the cells' pins
+# and their way out are, stay routed nets, so that the router can move
+# them, and lose their wire if it meets a pin on a gcell line. The guides
+# of held nets go, since the router stops on guides of a net that it does
+# not route (DRT-0218). Returns the detached wires by net, for
+# eco2_release.
 proc eco2_hold {changed footprints} {
   set start   [clock milliseconds]
   set grid    [[ord::get_db_block] getGCellGrid]
@@ -260,7 +261,7 @@ proc eco2_hold {changed footprints} {
         lassign $item kind layer x1 y1 x2 y2
         set level [$layer getRoutingLevel]
       }
-      if {$level <= 2 && [eco2_over_footprint $footprints $x1 $y1 $x2 $y2]} {
+      if {$level <= 3 && [eco2_over_footprint $footprints $x1 $y1 $x2 $y2]} {
         set over 1
         break
       }
@@ -378,9 +379,11 @@ proc eco2_route {nets} {
   utl::report "Changed nets: [dict size $changed], wires removed: $removed"
 
   # Held nets
-  # The margin is one M2 pitch on ASAP7, so that a held wire keeps clear of
-  # the cells' pins by more than the spacing rule
-  set margin [[[ord::get_db_tech] findRoutingLayer 2] getPitch]
+  # The margin is 14 M2 pitches (0.5 um), so that a new cell's pins can be
+  # reached and left on M2 and M3. With one pitch and M1 and M2 only, the
+  # route of repair round 1 ended with 28 shorts between its new nets and
+  # held wires beside the new cells, on M2 to M5.
+  set margin [expr {14 * [[[ord::get_db_tech] findRoutingLayer 2] getPitch]}]
   set held [eco2_hold $changed [eco2_footprints $changed $margin]]
 
   # The router reads the preferred access points stored in the database and
