@@ -36,7 +36,7 @@ The route did not converge::
    26, 26, 22, 22, 22, 22, 36, 35, 35, 35, 35, 34, 34, 67, 67
 
 It was stopped by hand in its 26th iteration, 33 minutes in, at a peak
-of 33.7 GB. To read what was left, the same round was run again with the
+of 33.7 GB, since it was not converging. To read what was left, the same round was run again with the
 route cut at ten iterations (``DETAILED_ROUTE_END_ITERATION=10``), which
 gave the same counts and stopped with::
 
@@ -74,8 +74,25 @@ for a pin contact on a gcell line, and converged::
    Routed edit, slow: WNS -0.9, TNS -0.9, hold -44.9, slew 348, cap 0
    Routed edit, fast: WNS 162.5, TNS 0.0, hold -32.0, slew 79, cap 0
 
-Round 1 then ran again on this routed edit. Its outcome is in the README
-if it ended within this session, and otherwise not recorded yet.
+Round 1 then ran again on this routed edit. Its repair added 119 cells and
+resized 16 (1.01% touched in all), and its route of 248 changed nets left
+4,484 nets to the router and took the wire off 27 of them for a pin
+contact on a gcell line. It did not converge either::
+
+   Number of violations: 5675, 1045, 670, 216, 121, 88, 78, 77, 77
+
+It was stopped by hand in its tenth iteration, 36 minutes in, at a peak
+of 39.0 GB. The wider margin therefore did not cure the round's route,
+and the diagnosis above is at best incomplete. The markers of this try
+were not read, because the route was stopped before it wrote them.
+
+The edit's own route converges, and the round's route of far fewer nets
+does not. A round that needs no route would avoid the question: the slew
+misses are on the edit's decode and select nets, which the edit can
+buffer itself; the setup miss of 0.9 ps can be taken by threshold voltage
+swaps, which keep every wire; and the hold misses are on the scan inputs
+of the new flip-flops, where the edit can place delay cells as it stitches
+them. That is the next step, and it has not been tried.
 
 4. Timing History
 =================

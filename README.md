@@ -32,7 +32,7 @@ The three levels are listed in the following table.
 |---|---|---|---|
 | `bwc` | 952.32 MHz | as specified (interface sections 1 to 7) | release 1.0, commit 850e576: `SIGNOFF PASS` |
 | `bwc_eco` | 983.04 MHz | as `bwc` | release 1.0, commit 850e576: `SIGNOFF PASS` |
-| `bwc_eco2` | 983.04 MHz | as `bwc`, with five counter snapshot registers and `CAPABILITY` bit 24 (interface section 8) | release 1.1 under way, not signed off: RTL and bench patches pass the front checks; the gate edit and the route of its changed nets ran on the `bwc_eco` database (run 23); repair round 1's route did not converge and runs again with a wider margin (run 24) |
+| `bwc_eco2` | 983.04 MHz | as `bwc`, with five counter snapshot registers and `CAPABILITY` bit 24 (interface section 8) | release 1.1 under way, not signed off: RTL and bench patches pass the front checks; the gate edit and the route of its changed nets ran on the `bwc_eco` database (run 23); repair round 1's route did not converge, with either margin (run 24) |
 
 ## Status
 
@@ -117,7 +117,10 @@ records its first part, as far as it has gone:
   and held wires beside its buffers. The route now leaves the nets with
   M1 to M3 metal within 0.5 um of an edited cell to the router. With that
   change the edit's route converged again (0 violations, 16 minutes,
-  16.8 GB, setup -0.9 ps), and round 1 was started again on it.
+  16.8 GB, setup -0.9 ps), but round 1's route still stalled (77
+  violations after ten iterations) and was stopped. The next step is a
+  round that needs no route: buffering, hold delay cells and swaps made
+  by the edit itself or by threshold voltage swaps.
 - The sign-off command's `equiv` proved 16,548 of the 16,549 registers of
   the edit against the patched RTL's netlist and left one register
   outside the edit, `u_deliver.compare_section[1]`, undecided, so it
@@ -192,7 +195,7 @@ Open items and known weaknesses:
 
 - `bwc_eco2` is not signed off: its repair rounds, final database, own
   scripts on it and sign-off run are still to come. The held-wire route
-  has converged on the edit twice but not yet on a repair round, and it
+  has converged on the edit twice but twice stalled on repair round 1, and it
   now reroutes seven nets of the edit, three of them clock nets, for a
   pin contact on a gcell line. On the edit the
   sign-off command's `equiv` left one register outside the edit undecided
