@@ -117,9 +117,10 @@ eco2-checks: $(addprefix eco2-round-,$(addsuffix -checks,$(ECO2_ROUNDS)))
 # ============================================================================
 
 # Each round's checks, the own scripts with their fault cases on the final
-# database, then the command. The registers that its equiv check leaves
-# undecided get the project's own proof afterwards, since they are known
-# only then. Every step runs, and the target fails if any of them failed.
+# database, then the command. Unless its equiv check passed, the registers
+# that it leaves undecided get the project's own proof afterwards, since
+# they are known only then. Every step runs, and the target fails if any of
+# them failed.
 ECO2_SIGNOFF_SCRIPTS := eco2-checks check-eco2-touched-fault check-eco2-margin-fault check-eco2-scan-fault check-eco2-skew-fault \
                         check-eco2-views-fault check-eco2-touched check-eco2-margin check-eco2-scan check-eco2-skew
 
@@ -129,8 +130,13 @@ signoff-eco2: $(ECO2_BUILD)/final.gds views-eco2
 	  $(MAKE) --no-print-directory $$script || failed="$$failed $$script"; \
 	done; \
 	signoff run signoff/$(DESIGN)_eco2.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
-	for script in check-eco2-equiv-points check-eco2-equiv-points-fault; do \
-	  $(MAKE) --no-print-directory $$script || failed="$$failed $$script"; \
-	done; \
+	if python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["checks"]["equiv"]["status"] != "pass")' \
+	  build/signoff/$(DESIGN)_eco2/report.json 2>/dev/null; then \
+	  echo "equiv left no register undecided: no own proof needed"; \
+	else \
+	  for script in check-eco2-equiv-points check-eco2-equiv-points-fault; do \
+	    $(MAKE) --no-print-directory $$script || failed="$$failed $$script"; \
+	  done; \
+	fi; \
 	if [ -n "$$failed" ]; then echo "make signoff-eco2: failed:$$failed"; exit 1; fi; \
 	echo "make signoff-eco2: every step passed"

@@ -36,12 +36,15 @@ class Graph:
         self.inputs = {}
         self.table = {}
 
+    def node(self, left, right, name):
+        self.left.append(left)
+        self.right.append(right)
+        self.names.append(name)
+        return 2 * (len(self.left) - 1)
+
     def input(self, name):
         if name not in self.inputs:
-            self.inputs[name] = 2 * len(self.left)
-            self.left.append(None)
-            self.right.append(None)
-            self.names.append(name)
+            self.inputs[name] = self.node(None, None, name)
         return self.inputs[name]
 
     def conj(self, a, b):
@@ -53,10 +56,7 @@ class Graph:
             return a
         key = (a, b)
         if key not in self.table:
-            self.table[key] = 2 * len(self.left)
-            self.left.append(a)
-            self.right.append(b)
-            self.names.append(None)
+            self.table[key] = self.node(a, b, None)
         return self.table[key]
 
     def disj(self, a, b):
