@@ -63,11 +63,13 @@ run during reset.
 
 ``rst_n`` resets the core domain and ``lite_rst_n`` the handshake logic of the
 AXI4-Lite slave. Both are asynchronous and active low, and each passes a
-two-stage synchronizer in its own domain. Each must stay low for at least three
-edges of its clock, with the clock running. A domain ignores its inputs from
-the second edge after its reset is sampled low until the second edge after it
-is sampled high, and the ready and valid outputs listed there are low for
-that time.
+two-stage synchronizer in its own domain, and the core reset one register
+more. Each must stay low for at least three edges of its clock, with the
+clock running. The core domain ignores its inputs from the third edge after
+``rst_n`` is sampled low until the third edge after it is sampled high, and
+the AXI4-Lite domain from the second edge after ``lite_rst_n`` is sampled low
+until the second edge after it is sampled high. The ready and valid outputs
+listed there are low for that time.
 Configuration and counters live in the core domain, so a lite reset alone
 leaves them unchanged. The effects of each reset alone and of both are given in
 the Bled-BWC Interface Specification, section 6.
@@ -285,9 +287,12 @@ Ports                                              Clock         Share  ``bwc`` 
 =================================================  ============  =====  ==========  ===========  ====
 
 In shift both clocks have a 10 ns period and every port keeps its share of it,
-so the scan ports get 4.0 ns in both revisions. ``scan_en`` is held constant by
-case analysis in each mode, 0 in ``func`` and 1 in ``shift``, so a change of
-``scan_en`` between modes is not timed by the block's constraints.
+so the scan ports get 4.0 ns in both revisions. ``scan_en`` has the budget of
+``scan_in[14:0]``. It is held at 0 by case analysis in ``func``, and has none
+in ``shift``, where its net through the buffer tree to every scan flip-flop
+and clock gate is timed, setup and hold, at the shift clocks. The tester must
+therefore change ``scan_en`` within that budget of a shift clock edge, as it
+does ``scan_in``.
 
 The block's registers on port paths are built to lie within 50.8 ps of the
 mean clock arrival. The run 18 sign-off measured them within 44.5 ps of it

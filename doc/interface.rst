@@ -57,7 +57,7 @@ Name                Width  Dir  Clock         Edge   Description
 ``s_axil_rready``   1      in   ``lite_clk``  south  read data ready
 ``s_axil_rdata``    32     out  ``lite_clk``  south  read data
 ``s_axil_rresp``    2      out  ``lite_clk``  south  OKAY or SLVERR
-``scan_en``         1      in   none          south  scan shift enable, 0 in function mode
+``scan_en``         1      in   chain clock   south  scan shift enable, 0 in function mode
 ``scan_in``         16     in   chain clock   south  scan chain inputs, chain i on bit i
 ``scan_out``        16     out  chain clock   south  scan chain outputs, chain i on bit i
 ==================  =====  ===  ============  =====  ==========================================
@@ -322,13 +322,16 @@ writing 0 has no effect. BASE must be written before ``ENABLE`` is set.
 
 Each reset input is asynchronous and passes a two-stage synchronizer in the
 domain of its clock. Let a be the first edge of that clock that samples the
-input low, and b the first that samples it high. The domain's registers are
-reset at edges a+2 to b+1, and edge b+2 is the first at which the domain
-samples its ports. Inputs sampled at edges a+2 to b+1 are ignored, and the
-outputs named in the following table are low from edge a+2 until edge b+2.
-The input must stay low for at least three edges of its clock, and the clock
-must run during reset. The effect of each reset is given in the following
-table.
+input low, and b the first that samples it high. The core reset passes one
+more register, so the core domain's registers are reset at edges a+3 to b+2,
+and edge b+3 is the first at which it samples its ports. The AXI4-Lite
+domain's registers are reset at edges a+2 to b+1, and edge b+2 is the first
+at which it samples its ports. Inputs sampled while a domain is in reset are
+ignored, and the outputs named in the following table are low from its first
+edge in reset until its first edge out of it (a+3 until b+3 for ``rst_n``,
+a+2 until b+2 for ``lite_rst_n``). The input must stay low for at least three
+edges of its clock, and the clock must run during reset. The effect of each
+reset is given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -339,7 +342,7 @@ table.
      - Ports during reset
    * - ``rst_n`` alone
      - Empties the cache (all lines invalid, pins 0), the window, the section table (all handles idle), the fill queue and the delivery pipeline, and drops outstanding fills. Clears ENABLE, BASE and the counters. Both tag copies are then cleared in 32 cycles. The AXI4-Lite handshake logic is not reset.
-     - ``desc_ready``, ``m_axi_arvalid``, ``m_axi_rready`` and ``wgt_valid`` are low, and requests are ignored. The AXI4-Lite ready signals are low. A read or write accepted before the reset, or being accepted when it starts, still gets its response. A write being accepted when the reset starts is lost, and the reset clears the effect of earlier writes.
+     - ``desc_ready``, ``m_axi_arvalid``, ``m_axi_rready`` and ``wgt_valid`` are low, and requests are ignored. The AXI4-Lite ready signals are low too, so the last access is accepted at edge a+3 at the latest. Every access accepted up to that edge still gets its response, a read with the registers as they were before the reset, and the reset clears the effect of every write accepted up to it.
    * - ``lite_rst_n`` alone
      - Resets the AXI4-Lite handshake logic only. Configuration, counters and all core traffic are unaffected.
      - The AXI4-Lite ready and valid outputs are low. A response not yet given is dropped. A write accepted before the reset takes effect.
@@ -348,13 +351,13 @@ table.
      - Both of the above. The slave accepts accesses once both resets have ended, in either order.
 
 After a core reset the tag copies are cleared one set an edge, sets 0 to 31 at
-edges b+2 to b+33, and ``TAG_CLEAR_DONE`` is 1 after edge b+33. An access in
+edges b+3 to b+34, and ``TAG_CLEAR_DONE`` is 1 after edge b+34. An access in
 the first cycle after a reset ends has the outcome in the following table.
 
 =============================================  ==================================================================
 Access in the first cycle after the reset      Outcome
 =============================================  ==================================================================
-request, after ``rst_n``                       answered late at edges b+8 and b+9, counted in ``LATE_COUNT``,
+request, after ``rst_n``                       answered late at edges b+9 and b+10, counted in ``LATE_COUNT``,
                                                section table, pins and LRU unchanged
 descriptor, after ``rst_n``                    not accepted (``desc_ready`` low until the tag clear is done and
                                                ENABLE is set)

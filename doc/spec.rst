@@ -512,7 +512,11 @@ the output stages.
 
 ``rst_n`` and ``lite_rst_n`` are asynchronous and active low. Each passes a
 two-stage synchronizer in its own domain and becomes a synchronous, active-high
-reset. The clocks run during reset. A core reset clears the cache, window,
+reset. The core reset passes one more register before it reaches the core.
+The AXI4-Lite slave reads the synchronizer's output, one cycle ahead, and
+raises no ready at a ``lite_clk`` edge after which the core reset acts before
+the next one, so no access is accepted inside a core reset. The clocks run
+during reset. A core reset clears the cache, window,
 section table, fill queue and delivery pipeline, the configuration and the
 counters. After it both tag copies are cleared in 32 cycles, and ``desc_ready``
 stays low until the clear is done and ``ENABLE`` is set. A lite reset alone

@@ -71,13 +71,22 @@ module bwc #(
     // ------------------------------------------------------------------------
 
     logic rst;
+    logic rst_ahead;
     logic lite_rst;
 
+    // The core reset leaves its synchronizer one cycle ahead of the register
+    // that resets the core. The AXI4-Lite slave reads it there, so that it
+    // raises no ready at a lite_clk edge after which the core reset acts
+    // before the next one.
     bwc_reset_sync u_core_reset (
         .clk           (clk),
         .reset_n_async (rst_n),
-        .reset         (rst)
+        .reset         (rst_ahead)
     );
+
+    always_ff @(posedge clk) begin
+        rst <= rst_ahead;
+    end
 
     bwc_reset_sync u_lite_reset (
         .clk           (lite_clk),
@@ -215,6 +224,7 @@ module bwc #(
     ) u_csr (
         .clk                    (clk),
         .rst                    (rst),
+        .rst_ahead              (rst_ahead),
         .lite_clk               (lite_clk),
         .lite_rst               (lite_rst),
         .s_axil_awvalid         (s_axil_awvalid),

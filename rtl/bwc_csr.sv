@@ -8,6 +8,7 @@ module bwc_csr #(
 ) (
     input  logic        clk,
     input  logic        rst,
+    input  logic        rst_ahead,
     input  logic        lite_clk,
     input  logic        lite_rst,
 
@@ -104,7 +105,9 @@ module bwc_csr #(
     assign read_mapped  = s_axil_araddr[11:2] <= WORD_CAPABILITY;
 
     // Ready rises one lite_clk cycle after both address and data are valid and
-    // lasts one cycle. It stays low while either domain is in reset.
+    // lasts one cycle. It stays low while either domain is in reset, and also
+    // when the core reset is one core cycle from acting, so that no access is
+    // accepted after the core edge at which the core reset first acts.
     always_ff @(posedge lite_clk) begin
         if (lite_rst) begin
             write_ready   <= 1'b0;
@@ -124,7 +127,7 @@ module bwc_csr #(
                 if (s_axil_bready) begin
                     s_axil_bvalid <= 1'b0;
                 end
-            end else if (s_axil_awvalid && s_axil_wvalid && !rst) begin
+            end else if (s_axil_awvalid && s_axil_wvalid && !rst && !rst_ahead) begin
                 write_ready <= 1'b1;
             end
         end
@@ -156,7 +159,7 @@ module bwc_csr #(
             if (s_axil_rready) begin
                 s_axil_rvalid <= 1'b0;
             end
-        end else if (s_axil_arvalid && !rst) begin
+        end else if (s_axil_arvalid && !rst && !rst_ahead) begin
             read_ready <= 1'b1;
         end
     end

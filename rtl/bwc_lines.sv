@@ -150,17 +150,23 @@ module bwc_lines (
 
     // The probe's set arrives one-hot as well, so each select bit drives only
     // the lines of its own set and the select needs no wide buffer tree.
+    // The pending probe touch of the same set is applied to the order, so the
+    // next probe sees the touched way as the most recently used, also when
+    // its pin cancels with an unpin and the way shows unpinned.
     always_comb begin
-        probe_order = '0;
+        logic [5:0] stored_order;
+        stored_order = '0;
         for (int set = 0; set < 32; set++) begin
-            probe_order = probe_order | (order[set] & {6{probe_select[set]}});
+            stored_order = stored_order | (order[set] & {6{probe_select[set]}});
+        end
+        probe_order = stored_order;
+        if (touch_valid && touch_line[6:2] == probe_set) begin
+            probe_order = touch_order(stored_order, touch_line[1:0]);
         end
     end
 
     // The pending probe touch and delivery unpin are applied to the probe
-    // view, so the next probe sees them. A pending touch needs no forwarding
-    // into the order, because it pins its way and leaves the order of the
-    // other ways as it was.
+    // view, so the next probe sees them.
     always_comb begin
         for (int way = 0; way < 4; way++) begin
             logic [1:0] line_state;

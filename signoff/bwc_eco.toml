@@ -92,8 +92,8 @@ reason = "scan flip-flops are swapped in and stitched into 16 chains after synth
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "lite_rst_n"]
-modes  = ["func"]
-reason = "asynchronous resets, each through a two-stage synchronizer in its own clock domain"
+modes  = ["func", "shift"]
+reason = "asynchronous resets, each through a two-stage synchronizer in its own clock domain; scan enable has no case analysis in shift, so the resets reach their synchronizers in both modes"
 
 # ----------------------------------------------------------------------------
 # Constant outputs and unread inputs

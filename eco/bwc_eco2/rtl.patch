@@ -1,6 +1,6 @@
 --- a/rtl/bwc_csr.sv
 +++ b/rtl/bwc_csr.sv
-@@ -62,6 +62,11 @@
+@@ -63,6 +63,11 @@
      localparam logic [9:0] WORD_ERROR      = 10'h007;
      localparam logic [9:0] WORD_PROTOCOL   = 10'h008;
      localparam logic [9:0] WORD_CAPABILITY = 10'h009;
@@ -12,7 +12,7 @@
  
      localparam logic [1:0] RESPONSE_OKAY   = 2'b00;
      localparam logic [1:0] RESPONSE_SLVERR = 2'b10;
-@@ -73,6 +78,13 @@
+@@ -74,6 +79,13 @@
      logic [31:0] error_count;
      logic [31:0] protocol_count;
      logic [31:0] protocol_step;
@@ -26,7 +26,7 @@
      logic        hit_counted;
      logic        miss_counted;
      logic        late_counted;
-@@ -100,8 +112,8 @@
+@@ -101,8 +113,8 @@
      assign s_axil_wready  = write_ready;
      assign s_axil_arready = read_ready;
  
@@ -36,8 +36,8 @@
 +    assign read_mapped  = s_axil_araddr[11:2] <= WORD_PROTOCOL_SNAPSHOT;
  
      // Ready rises one lite_clk cycle after both address and data are valid and
-     // lasts one cycle. It stays low while either domain is in reset.
-@@ -172,7 +184,12 @@
+     // lasts one cycle. It stays low while either domain is in reset, and also
+@@ -175,7 +187,12 @@
              WORD_LATE:       read_value = late_count;
              WORD_ERROR:      read_value = error_count;
              WORD_PROTOCOL:   read_value = protocol_count;
@@ -51,7 +51,7 @@
              default:         read_value = '0;
          endcase
      end
-@@ -249,6 +266,29 @@
+@@ -252,6 +269,29 @@
  
      assign protocol_step = &protocol_counted ? protocol_count + 32'd2 : protocol_count + 32'd1;
  
@@ -81,7 +81,7 @@
      always_ff @(posedge clk) begin
          if (rst) begin
              hit_count      <= '0;
-@@ -256,6 +296,12 @@
+@@ -259,6 +299,12 @@
              late_count     <= '0;
              error_count    <= '0;
              protocol_count <= '0;

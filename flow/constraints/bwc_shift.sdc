@@ -16,6 +16,9 @@ set_clock_uncertainty -hold  8.0   [get_clocks {clk lite_clk}]
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
-# Scan enable is held high in shift mode, so every scan flip-flop loads its
-# scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable has no case analysis in shift mode. It is an input under the
+# south port budget of bwc_io.sdc (40% of the shift period), so its net
+# through the buffer tree to every scan flip-flop's SE pin and every clock
+# gate's test enable is timed here, setup and hold, together with the scan
+# paths that it selects. The functional paths are timed as well, at the
+# shift period. Functional mode holds scan enable at 0 (bwc_func.sdc).
