@@ -94,7 +94,9 @@ The chip must keep the reset and configuration rules in the following table.
      - Bled-BWC Interface Specification, section 6
    * - Lite reset and AXI4-Lite master
      - The AXI4-Lite master abandons an access in progress when
-       ``lite_rst_n`` is asserted, because its response is dropped.
+       ``lite_rst_n`` is asserted, because its response is dropped. A write
+       whose handshake has completed has taken effect, even when its
+       response is dropped, so the master does not repeat it.
      - Bled-BWC Interface Specification, section 6
    * - Configuration after a core reset
      - Software writes the table base (``BASE_LO``, ``BASE_HI``) and then sets
@@ -134,7 +136,8 @@ The parser must keep the rules in the following table on the west ports.
    * - Handle reuse
      - A handle is reused only after 80 further descriptors have been
        accepted since both that section's request and the acceptance of its
-       descriptor.
+       descriptor. The parser keeps few enough sections open that a handle is
+       always free for its next descriptor.
      - Bled-BWC Interface Specification, section 2.3
    * - Reserved bits
      - ``req_data[31:26]`` are ignored.

@@ -72,7 +72,8 @@ after synthesis.
 --------------
 
 A descriptor is transferred on a rising edge of ``clk`` at which ``desc_valid``
-and ``desc_ready`` are both high. Its fields are listed in the following table.
+and ``desc_ready`` are both high. ``desc_valid`` can fall, and ``desc_data``
+change, before a transfer. Its fields are listed in the following table.
 Only ``beam_id`` and ``handle`` act on the block. The other fields are held in
 the window with the descriptor, and a descriptor that a probe returns to the
 window keeps only ``beam_id`` and ``handle``.
@@ -127,11 +128,16 @@ leaves the section table, pins and LRU unchanged.
 
 The parser sends each section's descriptor up to two symbols ahead of air time,
 and then one delivery request for that section with the same ``beam_id`` and
-``handle``. A handle names one section in flight. It is reused only after 80
+``handle``. A request can also be sampled before or at the edge that accepts
+its descriptor, for example while ``desc_ready`` is low at air time. It then
+finds the handle idle and marks it delivered early, and the probe drops the
+descriptor. A handle names one section in flight. It is reused only after 80
 further descriptors have been accepted since both that section's request and
 the acceptance of its descriptor. The 80 descriptors cover the 63 usable window
 slots and the probe pipeline, so the old descriptor has been probed after its
-request by then.
+request by then. The parser keeps fewer than 1,968 sections open (descriptor
+offered or accepted, request not yet sampled), so that a handle is always free
+for its next descriptor.
 
 Requests come at most every second cycle. A request sampled on the edge after
 another request (a protocol error) is handled as follows.
@@ -216,11 +222,18 @@ order. The lock, cache, protection, QoS, region and user fields are not ports
 and are set by the chip. A burst reads 192 bytes from a 256-byte aligned
 address, so it does not cross a 4 KB boundary. The table of 32,768 records takes
 8 MB. Up to 16 bursts are queued or outstanding. Each burst's address uses
-BASE as it stands at the ``clk`` edge at which its ``m_axi_arvalid`` rises.
-``m_axi_rready`` is low during a core reset and while the fill path waits for
-the data SRAMs (Bled-BWC Specification, section 6). When a fill-buffer entry
-is free at the last beat of a burst, its line is buffered, and so can be hit,
-within 32 cycles after that beat.
+BASE as it is in the cycle that ends with the ``clk`` edge at which the burst
+is first presented (``m_axi_arvalid`` rises, or the burst before it is
+accepted while ``m_axi_arvalid`` stays high), so a BASE write that takes
+effect at that edge applies from the next burst. A fill is presented at the
+second ``clk`` edge after its probe's P2, or at the edge that accepts the
+burst before it if that is later. ``m_axi_rready`` is low during a core reset
+and while the fill path waits for the data SRAMs (Bled-BWC Specification,
+section 6). Records pass the fill buffer in burst order. A line is buffered,
+and so can be hit, within 32 cycles after the last beat of its burst, and the
+line of an error burst is invalid within 32 cycles after that beat. When the
+two lines before it still hold both fill-buffer entries at that beat, the 32
+cycles count from the cycle in which the older of them releases its entry.
 
 Beat b of a burst carries record bits 512b+511:512b, and byte i of the record at
 address BASE + beam_id x 256 + i holds bits 8i+7:8i. The record fields are
@@ -238,10 +251,10 @@ Bits                   Field
 Each mantissa expands to ``clamp(sign_extend(m) << e, -32768, 32767)``.
 
 A burst in which any beat has ``m_axi_rresp`` other than OKAY is an error. All
-its beats are accepted. The fill unit reports the error a few cycles after the
-beat with ``m_axi_rlast``, and the line is invalid within 32 cycles of that
-beat. At the report ``ERROR_COUNT`` rises by one, and the line goes invalid
-with its tag and pins kept. Its deliveries are then late, and the next probe
+its beats are accepted. The fill unit reports the error after the beat with
+``m_axi_rlast``, within the bound given above for the line going invalid. At
+the report ``ERROR_COUNT`` rises by one, and the line goes invalid with its
+tag and pins kept. Its deliveries are then late, and the next probe
 of the beam reads the record again in a new burst.
 
 5. AXI4-Lite Slave
@@ -254,10 +267,12 @@ Registers are 32 bits wide at 4-byte aligned offsets of a 12-bit byte address,
 and address bits 1:0 are ignored. An address whose bits 11:2 exceed 9 is
 unmapped. The slave takes one write and one read at a time, and a new one is
 accepted after the response of the previous one. The ready signals are
-registered. ``s_axil_awready`` and ``s_axil_wready`` rise together one
-``lite_clk`` cycle after ``s_axil_awvalid`` and ``s_axil_wvalid`` are both
-high, and ``s_axil_arready`` one cycle after ``s_axil_arvalid``. Each ready
-lasts one cycle and rises only while neither reset is active. A write honours
+registered. ``s_axil_awready`` and ``s_axil_wready`` rise together at the
+first ``lite_clk`` edge that samples ``s_axil_awvalid`` and ``s_axil_wvalid``
+both high while ``s_axil_bvalid`` is low, and ``s_axil_arready`` at the first
+edge that samples ``s_axil_arvalid`` high while ``s_axil_rvalid`` is low. The
+response is valid from the edge that accepts the access. Each ready lasts one
+cycle and rises only outside the resets (section 6). A write honours
 ``s_axil_wstrb`` and is applied once in the core domain. The access behaviour
 is given in the following table.
 
@@ -270,7 +285,7 @@ is given in the following table.
    * - Read of a register
      - Returns the value at the ``lite_clk`` edge on which the read address is accepted, with OKAY.
    * - Write of an RW or RW1S register
-     - Takes effect from the next ``lite_clk`` edge, with OKAY.
+     - Takes effect at the ``clk`` edge one core cycle after the ``lite_clk`` edge that accepts it, so a read accepted at any later ``lite_clk`` edge returns it, with OKAY.
    * - Write of an RO register
      - Ignored, with OKAY.
    * - Read of an unmapped address
@@ -381,7 +396,14 @@ accepted before the reset is not requested after it.
 The following table gives the outcome, or states that the order is free,
 wherever two requests meet on one address or resource in one cycle. The probe's
 compare stage is P2 and the delivery's is cycle 2 (Bled-BWC Specification,
-section 3).
+section 3). A descriptor written into the window at edge n (accepted, or
+returned at the edge after its P2), with the window and the probe pipeline
+otherwise empty, is in P2 in cycle n+4, and the pipeline takes one descriptor
+a cycle. A burst's fill-queue slot is free for a waiting probe from the second
+cycle after the burst's last beat. A probe waiting in P2 acts in the cycle in
+which it gets a queue slot, on the section state, tags, pins, line states and
+LRU order of that cycle. A delivery of its handle that compares while it
+waits therefore acts first.
 
 .. list-table::
    :header-rows: 1
@@ -586,10 +608,8 @@ snapshot edge, one core cycle after w.
        snapshots.
    * - ``lite_rst_n`` is sampled low while the write is being accepted, or
        after it.
-     - A write accepted before the lite reset takes effect (section 6)
-       takes its snapshot once, at edge s. A write whose address and data
-       are sampled while the lite domain is in reset is ignored and takes
-       none. This includes a write whose handshake ends at the first edge
-       of the reset, with the ready signals still high, and that write gets
-       no response. The lite reset itself changes no counter or snapshot,
-       and no write is applied twice.
+     - A write whose handshake ends at edge a or a+1 of the lite reset
+       (section 6) takes effect, and takes its snapshot once, at edge s. Its
+       response can be sampled up to edge a+2 and is otherwise dropped. The
+       lite reset itself changes no counter or snapshot, and no write is
+       applied twice.

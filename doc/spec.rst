@@ -436,8 +436,10 @@ fill buffer holds two lines (two entries of two rows), split into eight 512-bit
 slices beside the data macros. A line is reported buffered in the cycle after
 both its rows are in the buffer.
 
-The fill unit writes a buffered line into the SRAMs one row a cycle, only in
-cycles without a delivery read, and reports it written after the second row. A
+The fill unit writes the buffered lines into the SRAMs in buffer order, one row
+in each cycle without a delivery read, from the cycle in which a line's last
+row enters the buffer, and reports the line written in the cycle after its
+second row. A
 fill-buffer entry is reused only when its line has been written, no bypass
 delivery holds it, and one cycle has passed since the written report.
 
@@ -446,9 +448,8 @@ Three AXI4 beats of 512 bits arrive at one a cycle, and the lanes need 64/L
 cycles for a line. The two SRAM write cycles of a line fit within that. The
 block is built with L = 16 (section 10), so the lanes set the interval.
 
-A line can be hit once it is buffered. With a fill-buffer entry free, this
-happens within the bound given in the Bled-BWC Interface Specification,
-section 4. In the testbench's ``fill_rate`` run at L = 16, the first request
+A line can be hit once it is buffered. This happens within the bound given in
+the Bled-BWC Interface Specification, section 4. In the testbench's ``fill_rate`` run at L = 16, the first request
 answered with data was sampled 5 cycles after the burst's last beat.
 
 Hits deliver one beam vector every two cycles, which is 476.16 million vectors
