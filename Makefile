@@ -93,7 +93,7 @@ $(STAMPS)/final: flow/$(DESIGN)/final.tcl FORCE
 	$(stamp)
 
 .PHONY: FORCE all synth floorplan place cts grt route final gds views picture count \
-        check-floorplan check-floorplan-fault check-floorplan-gap-fault check-placed check-placed-fault check-targets check-targets-fault check-skew check-skew-fault check-skew-routed-fault rc-correlation signoff signoff-early \
+        check-floorplan check-floorplan-fault check-floorplan-gap-fault check-placed check-placed-fault check-targets check-targets-fault check-skew check-skew-fault check-skew-routed-fault check-scan-enable check-scan-enable-fault rc-correlation signoff signoff-early \
         signoff-gate ci-front ci-flow ci clean
 
 all: final
@@ -293,19 +293,34 @@ check-placed-fault: $(BUILD)/placed.odb
 	  $(OPENROAD) tests/cases/placed_unbuffered_output.tcl
 	$(call expect_failure,$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/checks/placed.tcl PLACED_ODB=$(ROOT)/$(BUILD)/fault_unbuffered.odb,$(BUILD)/fault_unbuffered.log,^placed check: [0-9]* failed)
 
+# Every SE pin is timed from scan_en in shift mode, setup and hold
+SCAN_ENABLE_ODB ?= $(BUILD)/placed.odb
+SCAN_ENABLE_SDC := $(abspath $(addprefix flow/constraints/$(DESIGN)_,shift.sdc io.sdc))
+SCAN_ENABLE_RUN  = $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/checks/scan_enable.tcl RUN_LOG_NAME_STEM=scan_enable
+
+check-scan-enable: $(SCAN_ENABLE_ODB)
+	$(SCAN_ENABLE_RUN) SCAN_ENABLE_ODB=$(abspath $(SCAN_ENABLE_ODB)) SCAN_ENABLE_SDC="$(SCAN_ENABLE_SDC)"
+
+# The same check with scan_en held by case analysis in shift must fail
+check-scan-enable-fault: $(BUILD)/placed.odb
+	$(call expect_failure,$(SCAN_ENABLE_RUN) SCAN_ENABLE_ODB=$(abspath $(BUILD)/placed.odb) \
+	  SCAN_ENABLE_SDC="$(SCAN_ENABLE_SDC) $(abspath tests/cases/scan_enable_held.sdc)",$(BUILD)/fault_scan_enable.log,^FAIL  setup timed from scan_en)
+
 signoff-early: $(BUILD)/placed.odb
 	signoff run signoff/$(DESIGN).toml -j 4 --early $(BUILD)/placed.odb
 
-# The full sign-off of the three levels: the layout to GDS and views, the
-# project's own scripts with their fault cases, and the command, then the
-# timing ECO rounds and the counter snapshot edit with their sign-off.
-# Every step runs, and the target fails if any of them failed.
+# The full sign-off of the two released levels: the layout to GDS and views,
+# the project's own scripts with their fault cases, and the command, then the
+# timing ECO rounds with their sign-off. Every step runs, and the target
+# fails if any of them failed. The counter snapshot edit of bwc_eco2 has its
+# own target, signoff-eco2, outside this one (README, Revisions).
 SIGNOFF_SCRIPTS := check-floorplan check-floorplan-fault check-floorplan-gap-fault check-placed check-placed-fault \
-                   check-targets-fault check-skew-fault check-skew-routed-fault check-scan-fault check-views-fault \
+                   check-targets-fault check-skew-fault check-skew-routed-fault check-scan-fault check-scan-enable-fault check-views-fault \
                    xcheck xcheck-selftest
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS   ?=
 SIGNOFF_FINAL   := TARGETS_ODB=$(BUILD)/final.odb SCAN_ODB=$(BUILD)/final.odb SKEW_ODB=$(BUILD)/final.odb \
+                   SCAN_ENABLE_ODB=$(BUILD)/final.odb \
                    SCAN_FLAVORS="$(FINAL_VT)"
 
 signoff: views-bwc
@@ -316,9 +331,9 @@ signoff: views-bwc
 	$(MAKE) --no-print-directory check-targets $(SIGNOFF_FINAL) || failed="$$failed check-targets"; \
 	$(MAKE) --no-print-directory check-scan $(SIGNOFF_FINAL) || failed="$$failed check-scan"; \
 	$(MAKE) --no-print-directory check-skew $(SIGNOFF_FINAL) || failed="$$failed check-skew"; \
+	$(MAKE) --no-print-directory check-scan-enable $(SIGNOFF_FINAL) || failed="$$failed check-scan-enable"; \
 	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory signoff-eco || failed="$$failed signoff-eco"; \
-	$(MAKE) --no-print-directory signoff-eco2 || failed="$$failed signoff-eco2"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
@@ -338,7 +353,7 @@ rc-correlation:
 # ============================================================================
 
 # The flow runs through placement only
-ci-flow: place check-floorplan check-floorplan-fault check-floorplan-gap-fault check-placed check-placed-fault check-targets check-targets-fault check-scan signoff-early
+ci-flow: place check-floorplan check-floorplan-fault check-floorplan-gap-fault check-placed check-placed-fault check-targets check-targets-fault check-scan check-scan-enable check-scan-enable-fault signoff-early
 
 # Lock, bench, coverage and mutants on the RTL, in a folder of their own
 GATE_THREADS ?= 6
