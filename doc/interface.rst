@@ -363,7 +363,7 @@ reset is given in the following table.
      - The AXI4-Lite ready and valid outputs are low. A response not yet given is dropped. A write accepted before the reset takes effect.
    * - Both
      - Both of the above.
-     - Both of the above. The slave accepts accesses once both resets have ended, in either order.
+     - Both of the above. The slave accepts accesses once both resets have ended, in either order. At power-up the AXI4-Lite outputs are unknown until the lite reset acts, at edge a+2 of ``lite_clk``.
 
 After a core reset the tag copies are cleared one set an edge, sets 0 to 31 at
 edges b+3 to b+34, and ``TAG_CLEAR_DONE`` is 1 after edge b+34. An access in
@@ -600,8 +600,8 @@ snapshot edge, one core cycle after w.
    * - The write sets ``ENABLE`` (bits 0 and 1 written as 1).
      - ``ENABLE`` is set and the snapshot taken at edge s.
    * - ``rst_n`` is sampled low while the write is being accepted.
-     - The write is lost, as in section 6. The reset clears the counters and
-       the snapshots, and they read 0 after it.
+     - The reset clears the effect of the write, as in section 6, and the
+       counters and the snapshots read 0 after it.
    * - ``rst_n`` is sampled low after edge w.
      - The snapshot is taken at edge s unless the core domain is already in
        reset there. Either way the reset then clears the counters and the

@@ -514,9 +514,8 @@ the output stages.
 ``rst_n`` and ``lite_rst_n`` are asynchronous and active low. Each passes a
 two-stage synchronizer in its own domain and becomes a synchronous, active-high
 reset. The core reset passes one more register before it reaches the core.
-The AXI4-Lite slave reads the synchronizer's output, one cycle ahead, and
-raises no ready at a ``lite_clk`` edge after which the core reset acts before
-the next one, so no access is accepted inside a core reset. The clocks run
+The AXI4-Lite slave reads the synchronizer's output, one cycle ahead, so that
+no access is accepted after the edge at which the core reset first acts. The clocks run
 during reset. A core reset clears the cache, window,
 section table, fill queue and delivery pipeline, the configuration and the
 counters. After it both tag copies are cleared in 32 cycles, and ``desc_ready``

@@ -23,7 +23,8 @@ $(ECO2_BUILD)/stamps/source: $(ECO2_SOURCES) $(ECO2_PATCHES) design_eco2.json FO
 
 # A hunk that does not apply exactly stops the copy, which then has no stamp.
 # The bench makefile of the copy reads its own design.json, so the file list
-# of design_eco2.json is written there relative to the copy.
+# of design_eco2.json is written there relative to the copy, whatever folder
+# the copy is in.
 $(ECO2_SRC)/stamp: $(ECO2_BUILD)/stamps/source
 	rm -rf $(ECO2_SRC)
 	mkdir -p $(ECO2_SRC)
@@ -31,7 +32,7 @@ $(ECO2_SRC)/stamp: $(ECO2_BUILD)/stamps/source
 	for patch in $(ECO2_PATCHES); do \
 	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO2_SRC) < $$patch || exit 1; \
 	done
-	sed 's|$(ECO2_SRC)/||' design_eco2.json > $(ECO2_SRC)/design.json
+	sed -E 's|"[^"]*/src/|"|' design_eco2.json > $(ECO2_SRC)/design.json
 	cp $< $@
 
 eco2-source: $(ECO2_SRC)/stamp

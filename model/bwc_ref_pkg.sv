@@ -31,6 +31,18 @@ package bwc_ref_pkg;
     localparam longint NEVER       = 64'h0100_0000_0000_0000;
 
     // ========================================================================
+    // Resets
+    // ========================================================================
+
+    // With a the first edge of a domain's clock that samples its reset low
+    // and b the first that samples it high, the core domain is reset at edges
+    // a+3 to b+2 and the AXI4-Lite domain at a+2 to b+1, each in its own
+    // clock. The tag copies are then cleared one set an edge, at b+3 to b+34.
+    localparam int CORE_RESET_DELAY = 3;
+    localparam int LITE_RESET_DELAY = 2;
+    localparam int TAG_CLEAR        = 32;
+
+    // ========================================================================
     // Hash
     // ========================================================================
 

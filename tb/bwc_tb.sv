@@ -30,11 +30,9 @@ module bwc_tb;
     localparam logic [1:0]  DECERR         = 2'd3;
 
     localparam int          RESET_EDGES    = 12;
-    localparam int          TAG_CLEAR      = 32;
     localparam int          QUIET          = 48;
     localparam int          SETTLE_LIMIT   = 4000;
     localparam longint      WATCHDOG       = 40000;
-    localparam int          ERROR_LIMIT    = 30;
     localparam int          PINNED_GROUP   = 4;
 
     // ========================================================================
@@ -124,6 +122,7 @@ module bwc_tb;
 
     string        test_name        = "";
     int           errors           = 0;
+    int           error_limit      = 30;
     bwc_ref_model model            = new();
     bwc_random    random           = new(64'h4277_4331);
 
@@ -133,6 +132,7 @@ module bwc_tb;
     longint       lite_low         = 1;
     longint       lite_high        = NEVER;
     longint       enable_edge      = NEVER;
+    longint       first_ready      = NEVER;
     bit           judging          = 0;
 
     // Descriptor link
@@ -178,7 +178,7 @@ module bwc_tb;
 
     function automatic void fail(input string text);
         errors++;
-        if (errors <= ERROR_LIMIT) begin
+        if (errors <= error_limit) begin
             $display("ERROR %s edge %0d: %s", test_name, edge_count, text);
         end
     endfunction
@@ -234,19 +234,49 @@ module bwc_tb;
         $finish;
     end
 
-    // Reset windows: registers are reset at edges low+2 to high+1, so their
-    // outputs show it from edge low+3, and edge high+2 samples ports again.
+    // Reset windows. The core domain's registers are reset at edges low+3 to
+    // high+2, so the edges from low+4 to high+3 sample its outputs in reset,
+    // and high+3 is the first edge to sample its ports again. The lite domain
+    // is one of its own edges earlier at both ends.
     function automatic bit core_resetting(input longint edge_number);
-        return edge_number >= core_low + 3 && edge_number <= core_high + 1;
+        return edge_number > core_low + CORE_RESET_DELAY && edge_number <= core_high + CORE_RESET_DELAY;
     endfunction
 
     function automatic bit core_active(input longint edge_number);
-        return edge_number < core_low + 2 || edge_number >= core_high + 2;
+        return edge_number < core_low + CORE_RESET_DELAY || edge_number >= core_high + CORE_RESET_DELAY;
     endfunction
 
     function automatic bit lite_resetting(input longint lite_number);
-        return lite_number >= lite_low + 3 && lite_number <= lite_high + 1;
+        return lite_number > lite_low + LITE_RESET_DELAY && lite_number <= lite_high + LITE_RESET_DELAY;
     endfunction
+
+    // Last edge of the tag clear, after which TAG_CLEAR_DONE reads 1
+    function automatic longint clear_end();
+        return core_high + CORE_RESET_DELAY + TAG_CLEAR - 1;
+    endfunction
+
+    // First lite_clk edge at or after a clk edge
+    longint lite_core_edge = 0;
+
+    always @(posedge lite_clk) begin
+        lite_core_edge = edge_count;
+    end
+
+    function automatic longint next_lite_edge(input longint edge_number);
+        return edge_number + ((edge_number - lite_core_edge) & 1);
+    endfunction
+
+    // An AXI4-Lite access presented during a core reset: its ready rises at
+    // the first lite_clk edge from high+3 on, and the next one accepts it
+    function automatic longint first_access_edge();
+        return next_lite_edge(core_high + CORE_RESET_DELAY) + 2;
+    endfunction
+
+    task automatic wait_edge(input longint edge_number);
+        while (edge_count < edge_number) begin
+            @(posedge clk);
+        end
+    endtask
 
     always @(posedge clk) begin
         if (!rst_n && core_high != NEVER && core_low < core_high) begin
@@ -257,8 +287,8 @@ module bwc_tb;
         if (rst_n && core_high == NEVER) begin
             core_high = edge_count;
         end
-        if (!judging && core_high != NEVER && lite_high != NEVER && edge_count >= core_high + 2 &&
-            lite_edge_count >= lite_high + 2) begin
+        if (!judging && core_high != NEVER && lite_high != NEVER && edge_count >= core_high + CORE_RESET_DELAY &&
+            lite_edge_count >= lite_high + LITE_RESET_DELAY) begin
             judging = 1;
         end
     end
@@ -289,6 +319,7 @@ module bwc_tb;
         descriptor_queue.delete();
         descriptor_skip.delete();
         enable_edge = NEVER;
+        first_ready = NEVER;
     endfunction
 
     // ========================================================================
@@ -314,7 +345,7 @@ module bwc_tb;
     always @(posedge clk) begin
         take_request(edge_count);
         if (desc_valid && desc_ready && judging && rst_n && core_active(edge_count)) begin
-            check(edge_count > enable_edge && edge_count >= core_high + 2 + TAG_CLEAR,
+            check(edge_count > enable_edge && edge_count > clear_end() + 1,
                   "descriptor accepted before the tag clear and ENABLE");
             if (descriptor_queue.size() == 0 || descriptor_queue[0] != desc_data) begin
                 fail("descriptor link out of step");
@@ -393,6 +424,12 @@ module bwc_tb;
 
     request_t requests [$];
 
+    typedef struct {
+        logic [63:0] word;
+        bit          skip;
+        longint      accepted;
+    } timed_descriptor_t;
+
     always @(negedge clk) begin
         req_valid = requests.size() > 0 && requests[0].sampled == edge_count + 1;
         if (req_valid) begin
@@ -433,6 +470,20 @@ module bwc_tb;
         planned.other       = other;
         requests.push_back(planned);
         last_request = edge_count + 1;
+    endfunction
+
+    // A request that the core samples in reset, answered by nothing
+    function automatic void ignored_request(input logic [14:0] beam, input int handle);
+        request_t planned;
+        planned.sampled     = edge_count + 1;
+        planned.beam        = beam;
+        planned.handle      = handle;
+        planned.outcome     = OUTCOME_NONE;
+        planned.modelled    = 0;
+        planned.consecutive = 0;
+        planned.other       = 0;
+        check(!core_active(edge_count + 1), "request planned in reset falls outside it");
+        requests.push_back(planned);
     endfunction
 
     task automatic present(input logic [14:0] beam, input int handle, input outcome_e outcome);
@@ -502,6 +553,7 @@ module bwc_tb;
         if (judging) begin
             if (core_resetting(edge_count)) begin
                 check(!wgt_valid, "wgt_valid during core reset");
+                check(!wgt_last && !wgt_late && wgt_handle == 0, "wgt_last, wgt_late or wgt_handle not 0 in core reset");
                 second_due = 0;
                 while (expected.size() > 0 && expected[0].sampled + HIT_LATENCY < edge_count) begin
                     void'(expected.pop_front());
@@ -565,7 +617,7 @@ module bwc_tb;
 
             // Outputs hold between beats; a reset may cut a delivery between
             // its beats, and the outputs are not specified then
-            if (!wgt_valid && have_previous && !core_resetting(edge_count) && edge_count != core_high + 2) begin
+            if (!wgt_valid && have_previous && !core_resetting(edge_count)) begin
                 check(wgt_last == previous_last && wgt_late == previous_late && wgt_handle == previous_handle,
                       "wgt_last, wgt_late or wgt_handle changed while wgt_valid was low");
                 check(wgt_data == previous_data, "wgt_data changed while wgt_valid was low");
@@ -587,6 +639,7 @@ module bwc_tb;
             check(!m_axi_arvalid, "m_axi_arvalid during core reset");
             check(!m_axi_rready, "m_axi_rready during core reset");
             check(!desc_ready, "desc_ready during core reset");
+            check(!s_axil_awready && !s_axil_wready && !s_axil_arready, "AXI4-Lite ready during core reset");
         end
         if (judging && rst_n && core_active(edge_count)) begin
             // Address
@@ -672,10 +725,8 @@ module bwc_tb;
             lite_write_open = 0;
             lite_read_open  = 0;
         end
-        if (judging && (lite_resetting(lite_edge_count) || core_resetting(edge_count))) begin
-            check(!s_axil_awready && !s_axil_wready && !s_axil_arready, "AXI4-Lite ready during reset");
-        end
         if (judging && lite_resetting(lite_edge_count)) begin
+            check(!s_axil_awready && !s_axil_wready && !s_axil_arready, "AXI4-Lite ready during lite reset");
             check(!s_axil_bvalid && !s_axil_rvalid, "AXI4-Lite response valid during lite reset");
         end
         if (judging && s_axil_awvalid && s_axil_wvalid) begin
@@ -683,10 +734,15 @@ module bwc_tb;
         end
     end
 
+    // desc_ready rises at the earliest in the cycle after the edge that
+    // follows the last edge of the tag clear
     always @(posedge clk) begin
-        if (judging && edge_count >= core_high + 2 && desc_ready) begin
+        if (judging && edge_count >= core_high + CORE_RESET_DELAY && desc_ready) begin
             check(edge_count > enable_edge, "desc_ready before ENABLE was written");
-            check(edge_count >= core_high + 2 + TAG_CLEAR, "desc_ready before the tag clear could end");
+            check(edge_count > clear_end() + 1, "desc_ready before the tag clear could end");
+            if (first_ready == NEVER) begin
+                first_ready = edge_count;
+            end
         end
     end
 
@@ -731,12 +787,16 @@ module bwc_tb;
     // Program the table base and set ENABLE after the tag clear
     task automatic enable_block(input logic [39:0] base);
         logic [31:0] status;
+        logic [1:0]  response;
+        longint      accepted;
         int          polls;
         set_base(base);
         polls = 0;
         do begin
-            read_register(STATUS, status);
-            check(status[1] == 0 && status[2] == 0, $sformatf("STATUS %h before ENABLE", status));
+            lite.read(STATUS, status, response, accepted);
+            check(response == OKAY && status[1] == 0 && status[2] == 0, $sformatf("STATUS %h before ENABLE", status));
+            check(status[0] == (accepted > clear_end()), $sformatf("TAG_CLEAR_DONE %0d at edge %0d, tag clear ends at %0d",
+                                                                  status[0], accepted, clear_end()));
             polls++;
         end while (!status[0] && polls < 40);
         check(status[0], "TAG_CLEAR_DONE never set");
@@ -1163,23 +1223,21 @@ module bwc_tb;
                 check(response == OKAY && data == hits_wanted,
                       $sformatf("HIT_COUNT read before the reset gave %0d, expected %0d", data, hits_wanted));
                 lite.read(STATUS, data, response, read_edge);
-                check(response == OKAY && data == {29'd0, data[0], 2'b00},
-                      $sformatf("STATUS %h after the core reset", data));
-                check(!(data[0] && read_edge < core_high + 2 + TAG_CLEAR),
-                      $sformatf("TAG_CLEAR_DONE set at edge %0d", read_edge));
-                check(read_edge <= core_high + 2 + 4, $sformatf("read accepted at edge %0d, reset ended %0d",
-                                                                read_edge, core_high));
+                check(response == OKAY && data == {29'd0, read_edge > clear_end(), 2'b00},
+                      $sformatf("STATUS %h after the core reset, read at edge %0d", data, read_edge));
+                check(read_edge == first_access_edge(), $sformatf("read accepted at edge %0d, reset ended %0d",
+                                                                  read_edge, core_high));
             end
             begin
                 lite.write(BASE_LO, {base[31:8], 8'd0}, 4'hf, response, write_edge);
                 check(response == OKAY, "BASE_LO write after the core reset");
-                check(write_edge <= core_high + 2 + 4, $sformatf("write accepted at edge %0d, reset ended %0d",
-                                                                 write_edge, core_high));
+                check(write_edge == first_access_edge(), $sformatf("write accepted at edge %0d, reset ended %0d",
+                                                                   write_edge, core_high));
                 if (enable_in_clear) begin
                     write_register(BASE_HI, {24'd0, base[39:32]});
                     model.base = base;
                     write_register(CTRL, 32'd1);
-                    check(enable_edge < core_high + 2 + TAG_CLEAR, "ENABLE not written within the tag clear");
+                    check(enable_edge + 2 <= clear_end(), "ENABLE not written within the tag clear");
                 end
             end
             begin
@@ -1187,12 +1245,21 @@ module bwc_tb;
                 schedule_request(early_beam, early_handle, OUTCOME_NONE);
                 drive_core_reset(0);
                 @(posedge clk);
-                check(edge_count == core_high + 1, "first cycle after the reset missed");
+
+                // The last edge in reset ignores a request, which is then no
+                // previous request for the first one after it
+                if (!enable_in_clear) begin
+                    ignored_request(early_beam, early_handle);
+                end
+                @(posedge clk);
+                check(edge_count == core_high + CORE_RESET_DELAY - 1, "first cycle after the reset missed");
                 send_descriptor(held.beam, held.handle);
                 request_now(early_beam, early_handle);
             end
         join
         wait_deliveries();
+        check(late_seen.exists(core_high + CORE_RESET_DELAY) && late_seen[core_high + CORE_RESET_DELAY],
+              "request in the first cycle after the reset not answered late");
 
         // Configuration and counters were cleared
         if (!enable_in_clear) begin
@@ -1210,7 +1277,8 @@ module bwc_tb;
         // ENABLE during the clear, or long after it
         if (enable_in_clear) begin
             wait_ready();
-            check(edge_count <= core_high + 2 + TAG_CLEAR + 60, "desc_ready late after the tag clear");
+            check(first_ready == clear_end() + 2, $sformatf("desc_ready from edge %0d, tag clear ended at %0d",
+                                                            first_ready, clear_end()));
         end else begin
             cycles(120);
             check(!desc_ready, "desc_ready without ENABLE");
@@ -1242,12 +1310,185 @@ module bwc_tb;
         settle();
     endtask
 
+    // Value of a register read at an edge in the first cycles after a core
+    // reset
+    function automatic logic [31:0] reset_value(input logic [11:0] address, input longint accepted);
+        return address == STATUS ? {31'd0, accepted > clear_end()} : 32'd0;
+    endfunction
+
+    // A read, or a write, is first sampled high at lite_clk edge e, and rst_n
+    // is first sampled low at edge a = e + lead and stays low for four edges,
+    // so b = a + 4. The master keeps its valid up across each handshake. An
+    // access accepted up to edge a + 3 is answered as the registers were
+    // before the reset, which then clears its write. The next one is accepted
+    // once the reset has ended, and a read then returns the reset values.
+    task automatic lite_at_core_reset(input bit write, input int lead, input int number, input int register);
+        logic [39:0] base;
+        logic [11:0] address;
+        logic [31:0] old_value;
+        logic [11:0] targets [2];
+        logic [31:0] written [2];
+        logic [11:0] addresses [7];
+        logic [31:0] values [7];
+        section_t    sections [$];
+        longint      first;
+        longint      low;
+        longint      high;
+        longint      wanted;
+        longint      accepted [$];
+        longint      answered [$];
+        logic [31:0] data [$];
+        logic [1:0]  responses [$];
+        int          last;
+        int          waited;
+        bit          held_off;
+        string       kind;
+        string       name;
+
+        // Configuration and counters that differ from their reset values
+        base = 40'h5a_0012_3400 + (40'(number) << 24);
+        enable_block(base);
+        for (int index = 0; index < 2; index++) begin
+            sections.push_back(open_section(beam_at(20 + index, 1450 + number)));
+        end
+        settle();
+        deliver_all(sections);
+        send_request(beam_at(22, 1450 + number), model.take_handle());
+        settle();
+        addresses = '{CTRL, BASE_LO, HIT_COUNT, BASE_HI, MISS_COUNT, STATUS, LATE_COUNT};
+        values    = '{32'd1, {base[31:8], 8'd0}, model.hits, {24'd0, base[39:32]}, model.misses, 32'h7, model.lates};
+        address   = addresses[register];
+        old_value = values[register];
+        targets   = '{BASE_HI, BASE_LO};
+        written   = '{{24'd0, 8'hc0 ^ 8'(number)}, 32'h0bad_c000 ^ (32'(number) << 8)};
+        check(old_value != reset_value(address, edge_count), "register read at the reset holds its reset value");
+
+        first = next_lite_edge(edge_count + 10);
+        low   = first + lead;
+        high  = low + 4;
+        kind  = "read";
+        if (write) begin
+            kind = "write";
+        end
+        name  = $sformatf("%s of %h first sampled at edge %0d, rst_n low at %0d to %0d", kind,
+                          write ? targets[0] : address, first, low, high - 1);
+        fork
+            begin
+                wait_edge(first - 2);
+                if (write) begin
+                    lite.hold_write(targets[0], written[0], 4'hf);
+                end else begin
+                    lite.hold_read(address);
+                end
+            end
+            begin
+                // Low at edges a to a + 3
+                wait_edge(low - 1);
+                drive_core_reset(1);
+                model.reset();
+                cycles(3);
+                drive_core_reset(0);
+            end
+
+            // Handshakes until one after the reset is answered
+            begin
+                waited = 0;
+                while (!(accepted.size() > 0 && accepted[accepted.size() - 1] > low + CORE_RESET_DELAY &&
+                         answered.size() == accepted.size()) && waited < 200) begin
+                    @(posedge lite_clk);
+                    waited++;
+                    if (write ? s_axil_bvalid && s_axil_bready : s_axil_rvalid && s_axil_rready) begin
+                        answered.push_back(edge_count);
+                        data.push_back(s_axil_rdata);
+                        responses.push_back(write ? s_axil_bresp : s_axil_rresp);
+                    end
+                    if (write ? s_axil_awvalid && s_axil_awready && s_axil_wvalid && s_axil_wready
+                              : s_axil_arvalid && s_axil_arready) begin
+                        accepted.push_back(edge_count);
+                        if (edge_count > low + CORE_RESET_DELAY) begin
+                            lite.release_requests();
+                        end else if (write) begin
+                            lite.hold_write(targets[1], written[1], 4'hf);
+                        end
+                    end
+                end
+                lite.quiet();
+            end
+        join
+        check(accepted.size() > 0 && answered.size() == accepted.size(),
+              $sformatf("%s: %0d accepted, %0d answered", name, accepted.size(), answered.size()));
+        if (accepted.size() == 0 || answered.size() != accepted.size()) begin
+            return;
+        end
+
+        // The first access goes in before the reset acts, or waits for its end
+        held_off = first + 2 > low + CORE_RESET_DELAY;
+        wanted   = held_off ? first_access_edge() : first + 2;
+        check(accepted[0] == wanted, $sformatf("%s: accepted at edge %0d, expected %0d", name, accepted[0], wanted));
+        if (!held_off) begin
+            check(accepted.size() == 2, $sformatf("%s: %0d accesses accepted", name, accepted.size()));
+            check(responses[0] == OKAY, $sformatf("%s: answered %0d before the reset", name, responses[0]));
+            if (!write) begin
+                check(data[0] == old_value, $sformatf("%s: read accepted at edge %0d returned %h, expected %h from before the reset",
+                                                   name, accepted[0], data[0], old_value));
+            end
+            if (accepted.size() > 1 && answered[0] < high + CORE_RESET_DELAY) begin
+                check(accepted[1] == first_access_edge(), $sformatf("%s: access held over the reset accepted at edge %0d, expected %0d",
+                                                                    name, accepted[1], first_access_edge()));
+            end
+        end
+
+        // The access after the reset sees and leaves the reset values
+        last = accepted.size() - 1;
+        check(accepted[last] > high + CORE_RESET_DELAY, $sformatf("%s: accepted at edge %0d in the reset", name,
+                                                                  accepted[last]));
+        check(responses[last] == OKAY, $sformatf("%s: answered %0d after the reset", name, responses[last]));
+        if (write) begin
+            expect_register(targets[0], held_off ? written[0] : 32'd0, "BASE_HI after a write at the reset");
+            expect_register(targets[1], held_off ? 32'd0 : written[1], "BASE_LO after a write held over the reset");
+        end else begin
+            check(data[last] == reset_value(address, accepted[last]),
+                  $sformatf("%s: read accepted at edge %0d returned %h, expected %h", name, accepted[last], data[last],
+                            reset_value(address, accepted[last])));
+        end
+        $display("NOTE %s: accepted at edge %0d%s", name, accepted[0],
+                 last > 0 ? $sformatf(" and %0d", accepted[last]) : "");
+    endtask
+
     task automatic run_core_reset();
+        int number;
+
         memory.latency = 6;
         enable_block(40'h12_3400_0000);
         core_reset_in_traffic(520, 0);
         core_reset_in_traffic(560, 1);
+
+        // AXI4-Lite accesses as rst_n falls, before and after the last edge
+        // that accepts one
+        quiet_core_reset();
+        number = 0;
+        for (int lead = -3; lead <= 1; lead++) begin
+            lite_at_core_reset(1, lead, number, 0);
+            number++;
+            for (int register = 0; register < (lead == -1 ? 7 : 1); register++) begin
+                lite_at_core_reset(0, lead, number, (lead + 3 + register) % 7);
+                number++;
+            end
+        end
+        enable_block(40'h12_3400_0000);
+        core_reset_after_lite(1480);
         check_counters();
+    endtask
+
+    // The block runs again after the resets at lite accesses
+    task automatic core_reset_after_lite(input int tag);
+        section_t sections [$];
+        for (int index = 0; index < 8; index++) begin
+            sections.push_back(open_section(beam_at(index, tag)));
+        end
+        settle();
+        deliver_all(sections);
+        settle();
     endtask
 
     // ========================================================================
@@ -2265,6 +2506,82 @@ module bwc_tb;
         settle();
     endtask
 
+    // Four ready, unpinned lines of a set, probed and delivered in order, so
+    // that the first is the least recently used. A probe of the first line's
+    // beam with a new handle, accepted at edge t, compares in cycle t + 4
+    // with the delivery of that handle requested at t + 2, and the pin and
+    // the unpin cancel. The probe still hits and makes the line the most
+    // recently used, so a fifth beam accepted at t + gap evicts the second
+    // line. Requests ahead of their descriptors then show which beams stay.
+    task automatic cancelled_pin_order(input int set, input int gap, input int tag);
+        section_t          sections [$];
+        section_t          hit;
+        section_t          fifth;
+        section_t          early [WAYS + 1];
+        logic [14:0]       beams [WAYS];
+        logic [63:0]       word;
+        longint            accepted;
+        longint            sampled [WAYS + 1];
+        int                fetched;
+        string             name;
+        timed_descriptor_t descriptors [$];
+        request_t          planned [$];
+
+        name = $sformatf("cancelled pin in set %0d, fifth beam %0d cycles later", set, gap);
+        for (int way = 0; way < WAYS; way++) begin
+            beams[way] = beam_at(set, tag + way);
+            sections.push_back(open_section(beams[way]));
+        end
+        settle();
+        deliver_all(sections);
+        settle();
+
+        hit.beam     = beams[0];
+        hit.handle   = model.take_handle();
+        fifth.beam   = beam_at(set, tag + WAYS);
+        fifth.handle = model.take_handle();
+        fetched      = fetches(beams[0]);
+        word         = descriptor(hit.beam, 11'(hit.handle), random.next());
+        accepted     = edge_count + 8;
+        descriptors.push_back('{word, 1, accepted});
+        descriptors.push_back('{descriptor(fifth.beam, 11'(fifth.handle), random.next()), 0, accepted + gap});
+        planned.push_back(timed_request(accepted + 2, hit, order_pair(word, 1), 0));
+        send_timed(descriptors, planned, name);
+        settle();
+        check(fetches(fifth.beam) == 1, $sformatf("%s: fifth beam fetched %0d times", name, fetches(fifth.beam)));
+        deliver(fifth);
+        settle();
+
+        // The first line stays and the second is gone
+        for (int index = 0; index <= WAYS; index++) begin
+            early[index] = '{index < WAYS ? beams[index] : fifth.beam, model.take_handle()};
+            sampled[index] = edge_count + 1;
+            send_request(early[index].beam, early[index].handle);
+        end
+        wait_deliveries();
+        for (int index = 0; index <= WAYS; index++) begin
+            if (index == 1) begin
+                check(late_seen.exists(sampled[index]) && late_seen[sampled[index]],
+                      $sformatf("%s: beam 1 of the set still cached, so the fifth beam evicted another line", name));
+            end else begin
+                check(late_seen.exists(sampled[index]) && !late_seen[sampled[index]],
+                      $sformatf("%s: beam %0d of the set not cached", name, index));
+            end
+        end
+        cycles(30);
+        foreach (early[index]) begin
+            send_descriptor(early[index].beam, early[index].handle);
+        end
+        settle();
+
+        // A probe of the first line's beam hits and fetches nothing
+        hit = open_section(beams[0]);
+        settle();
+        check(fetches(beams[0]) == fetched, $sformatf("%s: beam of the first line fetched again", name));
+        deliver(hit);
+        settle();
+    endtask
+
     task automatic run_collisions();
         section_t sections [$];
         section_t pinned [$];
@@ -2310,6 +2627,11 @@ module bwc_tb;
                 same_handle(beam_at(offset + 4, 1300), offset, 1, offset < together);
             end
         end
+
+        // A hit whose pin cancels still makes its line the most recently
+        // used, for a probe in the next cycle and for one a cycle later
+        cancelled_pin_order(30, 1, 1390);
+        cancelled_pin_order(31, 2, 1390);
 
         // No pin is left: every way of every set is a victim
         for (int set = 0; set < 28; set++) begin
@@ -2379,12 +2701,6 @@ module bwc_tb;
     // A write "lands" in the cycle before the edge that stores it. The
     // delivery acts first when R + 2 < A + 4, and at R = A + 2 both act in
     // one cycle with the probe first.
-
-    typedef struct {
-        logic [63:0] word;
-        bit          skip;
-        longint      accepted;
-    } timed_descriptor_t;
 
     int section_case = 0;
     int stall_case   = 0;
@@ -2840,6 +3156,7 @@ module bwc_tb;
         logic [63:0] seed;
         seed = 64'd1;
         void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("error_limit=%d", error_limit));
         random = new(seed);
         if (!$value$plusargs("test=%s", test_name)) begin
             test_name = "workload";

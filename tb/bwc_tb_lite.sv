@@ -137,6 +137,34 @@ module bwc_tb_lite (
         rready = 0;
     endtask
 
+    // ========================================================================
+    // Held requests
+    // ========================================================================
+
+    // The valid goes up at the next falling edge of clk and stays up across
+    // handshakes until released, and every response is taken at once. A
+    // held write may be changed to the next one on its handshake edge.
+    task automatic hold_read(input logic [11:0] address);
+        arvalid = 1;
+        araddr  = address;
+        rready  = 1;
+    endtask
+
+    task automatic hold_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe);
+        awvalid = 1;
+        awaddr  = address;
+        wvalid  = 1;
+        wdata   = data;
+        wstrb   = strobe;
+        bready  = 1;
+    endtask
+
+    task automatic release_requests();
+        awvalid = 0;
+        wvalid  = 0;
+        arvalid = 0;
+    endtask
+
     // Drop every valid and ready, as a master in reset does
     task automatic quiet();
         awvalid = 0;

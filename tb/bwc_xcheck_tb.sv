@@ -20,6 +20,7 @@ module bwc_xcheck_tb;
     integer        core_judged     = 1 << 30;
     integer        lite_judged     = 1 << 30;
     integer        unknown         = 0;
+    integer        wrong           = 0;
     reg            skip_reset      = 0;
 
     reg            desc_valid      = 0;
@@ -84,8 +85,9 @@ module bwc_xcheck_tb;
     // ========================================================================
 
     // Judged between edges once the reset of the output's domain has acted:
-    // registers are reset on the third edge of their clock that samples it
-    // low, which is clk edge 3 and lite_clk edge 3 (clk edge 5)
+    // core registers are reset from the fourth clk edge that samples rst_n
+    // low (edge 4), and lite registers from the third lite_clk edge that
+    // samples lite_rst_n low (clk edge 5)
     integer first_unknown [0:15];
     integer last_unknown  [0:15];
     integer count_unknown [0:15];
@@ -133,6 +135,76 @@ module bwc_xcheck_tb;
             judge(s_axil_arready, "s_axil_arready");
             judge(s_axil_rvalid, "s_axil_rvalid");
             judge(^s_axil_rresp, "s_axil_rresp");
+        end
+    end
+
+    // ========================================================================
+    // Outputs in reset
+    // ========================================================================
+
+    // With a the first edge of a domain's clock that samples its reset low
+    // and b the first that samples it high, the outputs below are 0 after
+    // edges a+3 to b+2 of clk for rst_n, and after lite_clk edges a+2 to
+    // b+1 for lite_rst_n. The AXI4-Lite ready signals are low in both, but
+    // only once the lite domain has been reset, because at power-up its
+    // registers are unknown until lite_clk edge a+2 (clk edge 5).
+    integer core_low   = 1;
+    integer core_high  = 1 << 30;
+    integer lite_edges = 0;
+    integer lite_low   = 1;
+    integer lite_high  = 1 << 30;
+
+    always @(posedge clk) begin
+        if (rst_n !== 1'b1 && core_high < (1 << 30)) begin
+            core_low  = edge_count;
+            core_high = 1 << 30;
+        end
+        if (rst_n === 1'b1 && core_high == (1 << 30)) begin
+            core_high = edge_count;
+        end
+    end
+
+    always @(posedge lite_clk) begin
+        lite_edges = lite_edges + 1;
+        if (lite_rst_n !== 1'b1 && lite_high < (1 << 30)) begin
+            lite_low  = lite_edges;
+            lite_high = 1 << 30;
+        end
+        if (lite_rst_n === 1'b1 && lite_high == (1 << 30)) begin
+            lite_high = lite_edges;
+        end
+    end
+
+    task automatic expect_low(input reg value, input [8*16-1:0] name);
+        if (value !== 1'b0) begin
+            wrong = wrong + 1;
+            if (wrong <= 10) begin
+                $display("%0s is %b in reset after edge %0d", name, value, edge_count);
+            end
+        end
+    endtask
+
+    always @(negedge clk) begin
+        if (edge_count >= core_low + 3 && edge_count <= core_high + 2) begin
+            expect_low(desc_ready, "desc_ready");
+            expect_low(wgt_valid, "wgt_valid");
+            expect_low(wgt_last, "wgt_last");
+            expect_low(wgt_late, "wgt_late");
+            expect_low(|wgt_handle, "wgt_handle");
+            expect_low(m_axi_arvalid, "m_axi_arvalid");
+            expect_low(m_axi_rready, "m_axi_rready");
+        end
+        if (edge_count >= core_low + 3 && edge_count <= core_high + 2 && edge_count >= lite_judged) begin
+            expect_low(s_axil_awready, "s_axil_awready");
+            expect_low(s_axil_wready, "s_axil_wready");
+            expect_low(s_axil_arready, "s_axil_arready");
+        end
+        if (lite_edges >= lite_low + 2 && lite_edges <= lite_high + 1) begin
+            expect_low(s_axil_awready, "s_axil_awready");
+            expect_low(s_axil_wready, "s_axil_wready");
+            expect_low(s_axil_arready, "s_axil_arready");
+            expect_low(s_axil_bvalid, "s_axil_bvalid");
+            expect_low(s_axil_rvalid, "s_axil_rvalid");
         end
     end
 
@@ -235,7 +307,7 @@ module bwc_xcheck_tb;
 
     initial begin
         skip_reset  = $test$plusargs("skip_reset");
-        core_judged = 3;
+        core_judged = 4;
         lite_judged = 5;
         if (skip_reset) begin
             rst_n      = 1;
@@ -286,8 +358,8 @@ module bwc_xcheck_tb;
                          count_unknown[output_index], first_unknown[output_index], last_unknown[output_index]);
             end
         end
-        $display("%0d edges judged", edge_count);
-        if (unknown == 0) begin
+        $display("%0d edges judged, %0d outputs not 0 in reset", edge_count, wrong);
+        if (unknown == 0 && wrong == 0) begin
             $display("XCHECK PASS");
         end else begin
             $display("XCHECK FAIL");
