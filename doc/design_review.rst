@@ -329,8 +329,8 @@ table lists the findings, numbered on from the first review.
      - Every detailed route and reroute runs alone, the other steps go side
        by side, and the release build may run in parts resumed by make,
        each part recorded.
-     - the release 1.1 build record, with the time and peak memory of each
-       stage (run 22 for its first part)
+     - the release build records, with the time and peak memory of each
+       stage (runs 22 and 25, each a first part)
    * - 16
      - At 983.04 MHz with one hit every two cycles, ``HIT_COUNT`` wraps
        after 8.74 s, so a longer interval reads an unknown number of

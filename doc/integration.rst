@@ -25,6 +25,15 @@ figures read from run 15's layout (pins, supply pins, chains, skew) hold
 for them. ``bwc_eco2`` is not signed off yet, and section 8 gives its
 state.
 
+The RTL after release 1.0 mends three defects for release 1.1 (commits
+ad1efc8 and eecfd1c). The core reset acts one ``clk`` edge later than in
+release 1.0, and no AXI4-Lite access is accepted after the edge at which it
+first acts. A miss in the cycle after a hit whose pin cancelled no longer
+evicts the line just hit. Shift mode times ``scan_en``. The ports of
+release 1.1 behave as the Bled-BWC Interface Specification now states.
+Release 1.1 is not laid out yet, so every layout figure below is release
+1.0's, whose core reset acts at edges a+2 to b+1.
+
 1. Clocks
 =========
 

@@ -30,11 +30,52 @@ The three levels are listed in the following table.
 
 | Level | Core clock | Function | Status |
 |---|---|---|---|
-| `bwc` | 952.32 MHz | as specified (interface sections 1 to 7) | release 1.0, commit 850e576: `SIGNOFF PASS` |
-| `bwc_eco` | 983.04 MHz | as `bwc` | release 1.0, commit 850e576: `SIGNOFF PASS` |
-| `bwc_eco2` | 983.04 MHz | as `bwc`, with five counter snapshot registers and `CAPABILITY` bit 24 (interface section 8) | release 1.1 under way, not signed off: RTL and bench patches pass the front checks; the gate edit and the route of its changed nets ran on the `bwc_eco` database (run 23); repair round 1's route did not converge, with either margin (run 24) |
+| `bwc` | 952.32 MHz | as specified (interface sections 1 to 7) | release 1.0, commit 850e576: `SIGNOFF PASS` on the RTL before the mends; release 1.1 (mended RTL): bench and front checks pass, layout build under way (run 25), not signed off |
+| `bwc_eco` | 983.04 MHz | as `bwc` | as `bwc`: release 1.0 `SIGNOFF PASS`; release 1.1 not built yet |
+| `bwc_eco2` | 983.04 MHz | as `bwc`, with five counter snapshot registers and `CAPABILITY` bit 24 (interface section 8) | in no release: its RTL and bench patches, made again on the mended RTL, pass the front checks; its gate edit ran on release 1.0's `bwc_eco` database (runs 23, 24) and is to be made again on release 1.1's; not signed off |
 
 ## Status
+
+**Release 1.1** mends three defects of release 1.0 in both released
+levels, and is under way. It is not signed off, and no level of its RTL is
+laid out yet.
+
+- An AXI4-Lite access could be accepted inside a core reset, when
+  `rst_n` was first sampled low at an odd core edge. The core reset now
+  passes one register after its synchronizer, and the AXI4-Lite slave
+  reads the synchronizer's output one cycle ahead, so that no access is
+  accepted after the edge at which the core reset first acts. The core
+  reset's edges move by one (interface section 6: the core is reset at
+  edges a+3 to b+2).
+- A miss in the cycle after a hit whose pin cancelled with its own
+  delivery's unpin evicted the line just hit. The probe view now applies
+  the pending probe touch to the LRU order too.
+- `scan_en` was timed in no mode. Shift mode now times it to every SE pin
+  and clock gate test enable under the scan ports' budget, and the flow's
+  constraint file says what the flow and sign-off do.
+
+The RTL and constraint mends are commit ad1efc8 and the bench's cases
+commit eecfd1c (each case fails on the RTL of commit 192c2fa and passes
+on the mended RTL). Run 25 records the first part of the release build:
+
+- On the mended RTL the sign-off command's front checks pass: lock,
+  design, bench (16 of 16 items, 12 runs) and coverage (`make
+  signoff-gate`), with the mutants as given in the target table; the
+  four-state check passes.
+- `make check-scan-enable` finds all 16,448 SE pins timed from `scan_en`
+  for setup and hold in shift mode on the placed database, and fails on
+  its fault case, which holds `scan_en` at 1 as release 1.0 did.
+- The layout (`make eco NUM_CORES=8`, from an empty build folder, on the
+  RTL and flow of commit ad1efc8) passed synthesis, placement, the clock
+  tree and the global route (+13.3 ps setup at SS with the flow's 40 ps
+  margin, no overflow) and was in its detailed route when this part
+  ended. The stages ran 1.7 to 2.7 times slower than the same stages of
+  run 22, so the release build runs in parts resumed by make.
+- Still to run: the rest of the layout of `bwc`, the ECO rounds of
+  `bwc_eco`, the views, every own script on the final databases, both
+  sign-off runs under `--release` (with the equivalence of `bwc_eco` to
+  its base), and the figures of this README and the integration notes
+  from that build.
 
 **Release 1.0** is commit 850e576, which this README names by its
 commit, since no release tag is in the repository. Both revisions were
@@ -91,9 +132,14 @@ are therefore run 21's and those runs' alike.
 `signoff/pending` is empty, and the testbench has no failing run, so
 `tb/pending` does not exist.
 
-**Release 1.1** adds the level `bwc_eco2` and is under way. It is not
-signed off, and no `make signoff` of the three levels has run. Run 22
-records its first part, as far as it has gone:
+**The level `bwc_eco2`** adds counter snapshots and is in no release.
+Its RTL and bench patches were made again on the mended RTL and bench
+and pass the front checks (`make signoff-gate-eco2`). Its gate edit, route
+and repair rounds (`eco/bwc_eco2/*.tcl`, `flow/eco2.mk`,
+`flow/eco2_checks.mk`, `flow/eco2_equiv.mk`) ran at commit 192c2fa on
+release 1.0's `bwc_eco` database, which the mended layout replaces, so
+`make signoff` and CI no longer run them; they stay in the tree to be made
+again on release 1.1's database. The work so far, from runs 22 to 24:
 
 - The specification and interface give the change as a difference of
   `bwc_eco2` (specification section 12, interface section 8), and the
@@ -134,8 +180,10 @@ records its first part, as far as it has gone:
   18c040d5...).
 
 The measured results are compared with the targets in the following
-table. Figures marked run 21 come from the release runs of run 21 (commit
-8299f94) and its own scripts, whose figures equal those recorded in
+table. Figures marked run 25 are of the mended RTL of release 1.1. Every
+layout figure is still release 1.0's, of the RTL before the mends, since
+release 1.1 has no layout yet. Figures marked run 21 come from the release
+runs of run 21 (commit 8299f94) and its own scripts, whose figures equal those recorded in
 `runs/signoff.csv` by runs 18 and 20; the earlier runs named are those
 that measured a figure before the layout (placement, starting
 utilization). CI figures are from `.ci/run` on a clean clone of commit
@@ -188,11 +236,21 @@ the fault cases, which must fail. Run records are in
 | `bwc_eco2`: setup and hold at 983.04 MHz, both modes, extracted | met | not measured | none yet |
 | `bwc_eco2`: equivalence with the patched RTL's netlist | equivalent, the edit and each round | not run on the `bwc_eco` database (trial copy: 16,548 of 16,549 registers, one undecided) | run 22 |
 | `bwc_eco2`: sign-off | `SIGNOFF PASS` | not run | none yet |
-| Release 1.1 | clean `make signoff`, three levels | not made | run 22 |
+| Release 1.1 (mends) | clean `make signoff`, both released levels, `--release` | not made: the layout build reached the detailed route (first part) | run 25 |
 | Release 1.0 | clean `make signoff`, both revisions, `--release` | made: `make signoff` of 8299f94 from an empty build folder, both revisions `SIGNOFF PASS` under `--release`; release commit 850e576 | run 21 |
 
 Open items and known weaknesses:
 
+- Release 1.1 is not laid out or signed off. Its build stopped in the
+  detailed route of `bwc` with this part (run 25), and every layout
+  figure in the table above is release 1.0's. The mended RTL adds one
+  register on the core reset and a few gates on the probe's LRU view, and
+  its timing after routing is not known yet.
+- The edit scripts of `bwc_eco2` (`eco/bwc_eco2/edit.tcl` and the route,
+  rounds and repair beside it) name cells of release 1.0's `bwc_eco`
+  netlist, such as the core reset synchronizer's second stage, which the
+  mended RTL now follows with a register. They ran at commit 192c2fa and
+  have not run on the mended design.
 - `bwc_eco2` is not signed off: its repair rounds, final database, own
   scripts on it and sign-off run are still to come. The held-wire route
   has converged on the edit twice but twice stalled on repair round 1, and it
@@ -248,7 +306,7 @@ The project needs these tools on the machine, and CI stops if one is missing:
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI checks: the front sign-off checks, the four-state reset check, the flow to placement and its checks, and the early sign-off run (`.ci/run` calls it) |
+| `make ci` | the CI checks: the front sign-off checks of `bwc` and of the patched `bwc_eco2` copy, the four-state reset check, the flow to placement and its checks (scan enable timing among them), and the early sign-off run (`.ci/run` calls it) |
 | `make bench` | builds the testbench with Verilator and runs its twelve runs |
 | `make xcheck` | four-state Icarus simulation: no control output unknown after reset |
 | `make model` | the two Murphi protocol models and their counterexample cases |
@@ -259,7 +317,7 @@ The project needs these tools on the machine, and CI stops if one is missing:
 | `make eco-checks` | the checks of each ECO round: timing at the ECO period in both modes at SS and FF, the touched and SLVT shares, and the sign-off command's equivalence proof against the frozen netlist |
 | `make check-eco-margin`, `make check-eco-touched` | a routed database timed at the ECO period with extracted parasitics, and the touched and SLVT shares of the ECO against the frozen base |
 | `make rc-correlation` | the global route's wire estimate against extraction on the 200 worst endpoints |
-| `make signoff` | the three levels: the whole flow to GDS and views, the own checks with their fault cases (floorplan, placement, targets, skew and insertion, scan shift on the final database, views, four-state reset) and the full sign-off run of `bwc`, then `make signoff-eco` and `make signoff-eco2`; `SIGNOFF_FLAGS=--release` makes the sign-off runs release runs, `SIGNOFF_FLAGS=--record` records their figures |
+| `make signoff` | the two released levels: the whole flow to GDS and views, the own checks with their fault cases (floorplan, placement, targets, skew and insertion, scan shift and scan enable timing on the final database, views, four-state reset) and the full sign-off run of `bwc`, then `make signoff-eco`; `SIGNOFF_FLAGS=--release` makes the sign-off runs release runs, `SIGNOFF_FLAGS=--record` records their figures |
 | `make signoff-eco` | the ECO rounds and their checks, the views of `bwc_eco`, the touched, margin and scan checks on its final database with their fault cases, and its full sign-off run |
 | `make eco2-source`, `make bench-eco2`, `make signoff-gate-eco2` | the patched copy of `rtl/`, `tb/` and `model/` for `bwc_eco2`, its bench at the ECO period, and the sign-off command's front checks on it |
 | `make eco2` | the `bwc_eco2` gate edit on a copy of the `bwc_eco` final database, the route of the changed nets, the repair rounds, and the revision's final report and GDS |
