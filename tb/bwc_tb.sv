@@ -34,6 +34,7 @@ module bwc_tb;
     localparam int          SETTLE_LIMIT   = 4000;
     localparam longint      WATCHDOG       = 40000;
     localparam int          PINNED_GROUP   = 4;
+    localparam int          STREAM_DEPTH   = 72;
 
     // ========================================================================
     // Clocks and resets
@@ -2120,6 +2121,7 @@ module bwc_tb;
         section_t again [$];
         int       bursts_before;
         int       bursts_while_busy;
+        int       pairs;
 
         memory.latency = 6;
         enable_block(40'h01_0000_0000);
@@ -2170,6 +2172,17 @@ module bwc_tb;
         // Every line in turn buffered and sent from the fill buffer
         bypass_sweep(0, 16, 24, 1100);
         bypass_sweep(16, 0, 8, 1200);
+        check_counters();
+
+        // Every line sent from the fill buffer beside another unwritten line,
+        // from a reset so that the pairs start on an empty buffer
+        quiet_core_reset();
+        enable_block(40'h01_0000_0000);
+        pairs = 0;
+        entry_pairs(0, 16, 17, 1300, pairs);
+        entry_pairs(16, 0, 1, 1400, pairs);
+        $display("NOTE %s: %0d lines sent from the fill buffer while both entries held unwritten lines",
+                 test_name, pairs);
         check_counters();
     endtask
 
@@ -2243,6 +2256,109 @@ module bwc_tb;
         for (int step = 0; step < 32; step++) begin
             bypass_step(stream_beams, targets[2 * step], targets[2 * step + 1], beam_at(spare_set, tag + 5 + step));
         end
+    endtask
+
+    // Two new lines are fetched while hits on ready lines read the SRAMs in
+    // every cycle, from before the older line's last beat. Neither can be
+    // written, so the two hold both fill-buffer entries. Both are then sent
+    // from the buffer, the older first. The older one's bypass slot writes
+    // the older line, so the newer line is still unwritten at its own compare
+    // and the other entry still holds the older line's weights. A delivery
+    // from the wrong entry therefore carries the other line's weights,
+    // whichever entry each line took.
+    task automatic entry_pair(input logic [14:0] stream_beams [4], input logic [14:0] older_beam,
+                              input logic [14:0] newer_beam, inout section_t stream [$], inout int pairs);
+        section_t older;
+        section_t newer;
+        longint   sampled [$];
+        longint   first_request;
+        int       bursts;
+        bit       passed;
+
+        bursts = burst_edges.size();
+        older  = open_section(older_beam);
+        newer  = open_section(newer_beam);
+
+        // Stream sections are opened well ahead of their requests, behind the pair
+        while (stream.size() < STREAM_DEPTH) begin
+            stream.push_back(open_section(stream_beams[random.below(4)]));
+        end
+
+        // Full-rate hits until the newer line is certainly buffered
+        while (burst_edges.size() < bursts + 2 || edge_count < burst_edges[bursts + 1] + BUFFER_MARGIN) begin
+            if (stream.size() == 0) begin
+                fail("stream of hits ran out before a pair was buffered");
+                return;
+            end
+            sampled.push_back(edge_count + 1);
+            deliver(stream.pop_front());
+        end
+        first_request = edge_count + 1;
+        deliver(older);
+        deliver(newer);
+        wait_deliveries();
+
+        // The SRAMs were read in every cycle from the first stream request's
+        // cycle 3 to the older line's compare
+        passed = burst_edges.size() == bursts + 2 && ar_edges[older_beam] < ar_edges[newer_beam] &&
+                 sampled.size() > 0 && sampled[0] + 3 <= burst_edges[bursts];
+        check(passed, $sformatf("beams %0d and %0d not fetched in order under the stream of hits", older_beam,
+                                newer_beam));
+        foreach (sampled[index]) begin
+            if (!late_seen.exists(sampled[index]) || late_seen[sampled[index]]) begin
+                fail($sformatf("stream request at edge %0d not answered from the SRAMs", sampled[index]));
+                passed = 0;
+            end
+        end
+        for (int beat = 0; beat < 2; beat++) begin
+            if (beat_of(model.address_of(older_beam), beat) == beat_of(model.address_of(newer_beam), beat)) begin
+                fail($sformatf("beams %0d and %0d have equal weights in beat %0d", older_beam, newer_beam, beat));
+                passed = 0;
+            end
+        end
+        for (int request = 0; request < 2; request++) begin
+            longint edge_number;
+            edge_number = first_request + 2 * request;
+            if (!late_seen.exists(edge_number) || late_seen[edge_number]) begin
+                fail($sformatf("beam %0d requested at edge %0d not sent from the fill buffer",
+                               request == 0 ? older_beam : newer_beam, edge_number));
+                passed = 0;
+            end
+        end
+        if (passed) begin
+            pairs++;
+        end
+
+        // Each bypass slot has written its line
+        model.now = edge_count;
+        model.settle();
+    endtask
+
+    // The newer line of each pair goes to each way of sixteen sets in turn,
+    // four new beams to a set. The stream reads four lines of another set,
+    // and the older lines take the ways of a spare set.
+    task automatic entry_pairs(input int first_set, input int stream_set, input int spare_set, input int tag,
+                               inout int pairs);
+        logic [14:0] stream_beams [4];
+        section_t    stream [$];
+
+        for (int index = 0; index < 4; index++) begin
+            stream_beams[index] = beam_at(stream_set, tag + index);
+        end
+        while (stream.size() < STREAM_DEPTH) begin
+            stream.push_back(open_section(stream_beams[stream.size() % 4]));
+        end
+        settle();
+
+        for (int pair = 0; pair < 64; pair++) begin
+            logic [14:0] older_beam;
+            logic [14:0] newer_beam;
+            older_beam = beam_at(spare_set, tag + 8 + pair);
+            newer_beam = beam_at(first_set + pair % 16, tag + 4 + pair / 16);
+            entry_pair(stream_beams, older_beam, newer_beam, stream, pairs);
+        end
+        deliver_all(stream);
+        settle();
     endtask
 
     // ========================================================================
