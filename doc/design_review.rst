@@ -376,6 +376,12 @@ drew another set of 30 and also killed 28. Its two survivors are the same
 faults as survivors 11 and 28 below (numbered 11 and 29 in that draw), and
 every mutant in the changed logic of ``bwc_csr`` was killed or proved
 equivalent (``signoff run signoff/bwc_eco2.toml --only coverage,mutants``).
+On the RTL of release 1.1 the check drew a new set of 30 and first left
+a third survivor, 96, in the control logic: the fill-buffer entry of one
+line never recorded. The bench's ``bypass`` run then gained a delivery of
+every line from each fill-buffer entry, and the check kills 96 since
+(``make signoff-gate``, run 25). Its two survivors there are the same
+faults as survivors 11 and 28 below (numbered 11 and 29).
 
 .. list-table::
    :header-rows: 1

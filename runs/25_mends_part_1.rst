@@ -30,13 +30,25 @@ Floorplan, macros, taps, grid         00:01       3 min 9 s    0.8 GB
 Placement                             00:24       23 min 46 s  1.7 GB
 Clock tree and its repair             01:03       38 min 4 s   2.5 GB
 Global route and its repair           01:52       49 min 5 s   3.9 GB
-Detailed route                        see below
+Detailed route                        stopped     2 h 6 min    40.1 GB
+                                      03:58       (part)
 ====================================  ==========  ===========  ============
 
 The same stages took 3 min 14 s, 10 min 35 s, 22 min 32 s and 23 min 51 s
 for synthesis, placement, the tree and the global route in run 22 on the
 release 1.0 RTL, so this machine ran each stage 1.7 to 2.7 times slower.
 The stage times are therefore no guide to the RTL change.
+
+The detailed route took 9 min 54 s for pin access, 1 min for track
+assignment and 1 h 4 min 55 s for its first iteration, which left 52,812
+violations (54,476 in run 22's first iteration on the release 1.0 RTL).
+The second iteration was at 60% (32,420 violations) after 43 min 55 s,
+at 40.1 GB, when it was stopped by hand at 03:58. At that pace the route
+would have ended after this part's session had to land, and a session
+stop ends every run, so it was stopped to free the memory for the front
+checks. The route holds no state that make can resume: the next part
+starts the detailed route again from ``5_1_grt.odb``, and from the
+iteration times above it needs about four hours on this machine, alone.
 
 The synthesized netlist holds 88,166 cells (22,989 um2 before placement).
 Placement stitched 16 chains: two of 1,086 flip-flops, thirteen of 1,087 on
@@ -57,10 +69,16 @@ output folders, beside the layout. Its results are in the following table.
 Check                                          Result
 =============================================  ======================================
 ``make signoff-gate`` (lock, design, bench,    lock, design pass; bench 16 of 16
-coverage, mutants), ``-j 4``                   items (940 s); coverage pass;
-                                               mutants: see section 4
+coverage, mutants), ``-j 4``, at commit        items (940 s); 99.85% lines, 98.24%
+eecfd1c                                        branches; mutants 28 of 30, control
+                                               19 of 20 (survivors 11, 29, 96)
+The same at commit 65d8b1d                     bench 16 of 16 items (906 s); same
+                                               coverage; mutants 28 of 30, control
+                                               20 of 20 (survivors 11, 29)
 ``make signoff-gate-eco2``, ``-j 3``, on the   lock, design pass; bench 16 of 16
-patched copy                                   items (1,519 s); see section 4
+patched copy at commit eecfd1c                 items (1,519 s); 99.86% lines, 98.63%
+                                               branches; mutants 27 of 30, control
+                                               19 of 20 (survivors 3, 11, 30, 96)
 Bench by the verification engineer, 12 runs    12 of 12 pass; hit interval 2.000,
 (``make bench``)                               fill interval 4.000, hit latency 6
 Four-state check and its selftest              XCHECK PASS (307 edges judged, 0
@@ -81,6 +99,15 @@ holds the defects. The lines that they printed there were:
     of the set not cached
   ERROR collisions edge 2182: AR for beam 11739, none expected
 
+Survivor 96 of the first draw held the fill-buffer entry record of one
+line (line 35) at its reset value. The bypass run sent each line from the
+buffer once, in whichever entry it landed in, and the sign-off command's
+own mutant binary passed it. Commit 65d8b1d adds a delivery of every line
+from each entry while both entries hold unwritten lines, and the second
+gate run kills 96. Survivors 11 and 29 are the release's two (design
+review, section 4). Survivor 3 of the ``bwc_eco2`` draw holds bit 0 of
+lane 8's exponent at 1 in its saturation test.
+
 The old RTL also fails the reset-edge checks of the core_reset and sections
 runs, which follow the new edges; the two lines of core_reset quoted above
 are the access defect itself, and the collisions run has no reset.
@@ -99,11 +126,19 @@ untimed ...)`` and failed, as it must. The sign-off command's early run on
 the placed database (``signoff run signoff/bwc.toml --early``) passed
 lock, placement, exceptions, constrained and sdc in both modes.
 
+The other checks that CI runs on the placed database passed there too,
+each with its fault case failing as it must: ``check-floorplan`` (and its
+two fault cases), ``check-placed``, ``check-targets`` (97,678 placed
+instances against the plan's 97,500, +0.2%; SLVT 0.0%) and
+``check-scan``, which shifted through all 16 chains (``SCAN PASS 16 of 16
+chains``).
+
 4. Open in this part
 ====================
 
-- The detailed route started at 01:52. The rest of the build (the repair
-  after routing, the swaps, fill and GDS of ``bwc``, the ECO rounds of
-  ``bwc_eco``), the views, the own scripts on the final databases and the
-  sign-off runs of both levels have not run.
+- The detailed route was stopped in its second iteration (section 1). It,
+  the rest of the build (the repair after routing, the swaps, fill and GDS
+  of ``bwc``, the ECO rounds of ``bwc_eco``), the views, the own scripts
+  on the final databases and the sign-off runs of both levels have not
+  run.
 - No timing of the mended RTL after routing exists yet.

@@ -39,7 +39,7 @@ Run  What                    Stage        WNS (ps)   TNS (ps)      Hold    Overf
 22   release 1.1, part 1     routed       n/a        n/a           n/a     0          0      n/a        22_release_1_1_part_1.rst
 23   bwc_eco2 edit, route    routed       -2.5       -2.5          -47.6   0          0      n/a        23_eco2_edit_route.rst
 24   bwc_eco2 round 1        stopped      n/a        n/a           n/a     0          29/77  n/a        24_eco2_round_1.rst
-25   release 1.1, part 1     global rte   +13        0             -1.6    0          n/a    n/a        25_mends_part_1.rst
+25   release 1.1, part 1     global rte   +13        0             -1.6    0          stop   n/a        25_mends_part_1.rst
 ===  ======================  ===========  =========  ============  ======  =========  =====  =========  ===================================
 
 Hold, global route overflow and DRC are judged from the clock tree, the

@@ -68,9 +68,12 @@ on the mended RTL). Run 25 records the first part of the release build:
 - The layout (`make eco NUM_CORES=8`, from an empty build folder, on the
   RTL and flow of commit ad1efc8) passed synthesis, placement, the clock
   tree and the global route (+13.3 ps setup at SS with the flow's 40 ps
-  margin, no overflow) and was in its detailed route when this part
-  ended. The stages ran 1.7 to 2.7 times slower than the same stages of
-  run 22, so the release build runs in parts resumed by make.
+  margin, no overflow). Its detailed route ran 2 h 6 min, through a
+  first iteration of 1 h 5 min (52,812 violations) to 60% of the second,
+  and was stopped by hand, since it could not end before this part had to
+  land. The stages ran 1.7 to 2.7 times slower than the same stages of
+  run 22, so the release build runs in parts resumed by make, the next
+  one from the detailed route (about four hours alone on this machine).
 - Still to run: the rest of the layout of `bwc`, the ECO rounds of
   `bwc_eco`, the views, every own script on the final databases, both
   sign-off runs under `--release` (with the equivalence of `bwc_eco` to
@@ -201,9 +204,9 @@ the fault cases, which must fail. Run records are in
 | Hit latency, request to first beat | at most 6 cycles, equal on every hit | 6 on every hit, both revisions | bench, run 21, both sign-off runs |
 | Hit throughput | 1 beam every 2 cycles | 2.000 cycles | bench `workload`, run 21, both sign-off runs |
 | Fill throughput, no deliveries pending | max(3, 64/L) = 4 cycles at L = 16 | 4.000 cycles | bench `fill_rate`, run 21, both sign-off runs |
-| Mutants caught, all modules | at least 26 of 30 | 28 of 30 | signoff mutants, CI and run 21 |
-| Mutants caught, control logic | at least 14 of 20 | 20 of 20 | signoff mutants, CI and run 21 |
-| Line and branch coverage | at least 90% each | 99.9% lines, 98.2% branches | signoff coverage, CI and run 21 |
+| Mutants caught, all modules | at least 26 of 30 | 28 of 30 (mended RTL: 28 of 30) | signoff mutants, CI and run 21; run 25 |
+| Mutants caught, control logic | at least 14 of 20 | 20 of 20 (mended RTL: 20 of 20, after the bypass case for survivor 96) | signoff mutants, CI and run 21; run 25 |
+| Line and branch coverage | at least 90% each | 99.9% lines, 98.2% branches (mended RTL: 99.85%, 98.24%) | signoff coverage, CI and run 21; run 25 |
 | Placed worst setup slack (SS, OCV, ideal clocks) | no worse than -52.5 ps | +9.55 ps (run 12: -109.5 ps) | runs 13 and 15 (the same figures) |
 | Starting utilization | 52% | 52.1% (outline kept at the locked 192.10 by 249.73 um) | run 13 |
 | Outline | 1.3 high by 1 wide, 47,950 to 48,000 um2 | 249.73 um high by 192.10 um wide, 47,973 um2 | run 21 sign-off |
@@ -241,8 +244,8 @@ the fault cases, which must fail. Run records are in
 
 Open items and known weaknesses:
 
-- Release 1.1 is not laid out or signed off. Its build stopped in the
-  detailed route of `bwc` with this part (run 25), and every layout
+- Release 1.1 is not laid out or signed off. Its build was stopped in
+  the detailed route of `bwc` (run 25), and every layout
   figure in the table above is release 1.0's. The mended RTL adds one
   register on the core reset and a few gates on the probe's LRU view, and
   its timing after routing is not known yet.
