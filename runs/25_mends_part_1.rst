@@ -79,6 +79,9 @@ The same at commit 65d8b1d                     bench 16 of 16 items (906 s); sam
 patched copy at commit eecfd1c                 items (1,519 s); 99.86% lines, 98.63%
                                                branches; mutants 27 of 30, control
                                                19 of 20 (survivors 3, 11, 30, 96)
+The same, ``-j 4``, at commit 65d8b1d          bench 16 of 16 items (1,406 s); same
+                                               coverage; mutants 28 of 30, control
+                                               20 of 20 (survivors 11, 30)
 Bench by the verification engineer, 12 runs    12 of 12 pass; hit interval 2.000,
 (``make bench``)                               fill interval 4.000, hit latency 6
 Four-state check and its selftest              XCHECK PASS (307 edges judged, 0
@@ -105,8 +108,11 @@ buffer once, in whichever entry it landed in, and the sign-off command's
 own mutant binary passed it. Commit 65d8b1d adds a delivery of every line
 from each entry while both entries hold unwritten lines, and the second
 gate run kills 96. Survivors 11 and 29 are the release's two (design
-review, section 4). Survivor 3 of the ``bwc_eco2`` draw holds bit 0 of
-lane 8's exponent at 1 in its saturation test.
+review, section 4). Survivor 3 of the ``bwc_eco2`` draw held bit 0 of
+lane 8's exponent at 1 in its saturation test, and the same bypass part,
+whose 256 extra lines carry more records through the lanes, kills it in
+the second run of that gate. Survivors 11 and 30 there are the same two
+faults.
 
 The old RTL also fails the reset-edge checks of the core_reset and sections
 runs, which follow the new edges; the two lines of core_reset quoted above

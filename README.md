@@ -59,9 +59,12 @@ commit eecfd1c (each case fails on the RTL of commit 192c2fa and passes
 on the mended RTL). Run 25 records the first part of the release build:
 
 - On the mended RTL the sign-off command's front checks pass: lock,
-  design, bench (16 of 16 items, 12 runs) and coverage (`make
-  signoff-gate`), with the mutants as given in the target table; the
-  four-state check passes.
+  design, bench (16 of 16 items, 12 runs), coverage and mutants (`make
+  signoff-gate`, figures in the target table), and the four-state check
+  passes. A mutant of the fill-buffer entry record survived the first
+  draw and got a bench case (commit 65d8b1d), which kills it. On the
+  patched `bwc_eco2` copy the same checks pass with 28 of 30 mutants and
+  20 of 20 in the control logic (`make signoff-gate-eco2`).
 - `make check-scan-enable` finds all 16,448 SE pins timed from `scan_en`
   for setup and hold in shift mode on the placed database, and fails on
   its fault case, which holds `scan_en` at 1 as release 1.0 did.
@@ -232,8 +235,8 @@ the fault cases, which must fail. Run records are in
 | ECO: frozen macros, pins, outline, clock tree | unchanged | 0 changes | run 21 sign-off `frozen` |
 | ECO: sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, release bars | run 21 sign-off |
 | `bwc_eco2`: bench at 983.04 MHz on the patched RTL | every run passes | pass, 12 runs (sign-off `bench` 16 of 16 items) | run 22 |
-| `bwc_eco2`: line and branch coverage | at least 90% each | 99.86% lines, 98.63% branches | run 22, signoff coverage |
-| `bwc_eco2`: mutants caught | at least 26 of 30, and 14 of 20 in the control logic | 28 of 30, 20 of 20 | run 22, signoff mutants |
+| `bwc_eco2`: line and branch coverage | at least 90% each | 99.86% lines, 98.63% branches (on the mended RTL too) | runs 22 and 25, signoff coverage |
+| `bwc_eco2`: mutants caught | at least 26 of 30, and 14 of 20 in the control logic | 28 of 30, 20 of 20 (mended RTL, commit 65d8b1d: 28 of 30, 20 of 20) | runs 22 and 25, signoff mutants |
 | `bwc_eco2`: touched instances against `bwc_eco` | at most 1.5% | not measured on the `bwc_eco` database (0.90% on the trial copy) | run 22 |
 | `bwc_eco2`: SLVT share | at most 28% | not measured | none yet |
 | `bwc_eco2`: setup and hold at 983.04 MHz, both modes, extracted | met | not measured | none yet |
