@@ -862,12 +862,16 @@ module bwc_tb;
         cycles(2);
     endtask
 
+    // The model marks every arrived line ready below, but a line may be
+    // buffered up to BUFFER_MARGIN cycles after the last beat of its burst,
+    // so the wait also runs QUIET edges past the last burst.
     task automatic settle();
         int waited;
         wait_descriptors();
         waited = 0;
         while ((model.fills.size() > 0 || model.fills_outstanding > 0 || !memory.idle() || second_due ||
-                requests.size() > 0 || expected.size() > 0 || edge_count < last_request + QUIET || edge_count < last_accept_edge + QUIET) &&
+                requests.size() > 0 || expected.size() > 0 || edge_count < last_request + QUIET || edge_count < last_accept_edge + QUIET ||
+                (burst_edges.size() > 0 && edge_count < burst_edges[$] + QUIET)) &&
                waited < SETTLE_LIMIT) begin
             @(posedge clk);
             waited++;
