@@ -2187,6 +2187,7 @@ module bwc_tb;
         entry_pairs(16, 0, 1, 1400, pairs);
         $display("NOTE %s: %0d lines sent from the fill buffer while both entries held unwritten lines",
                  test_name, pairs);
+        written_under_bypass_gaps(20, 24, 1500);
         check_counters();
     endtask
 
@@ -2360,6 +2361,84 @@ module bwc_tb;
             older_beam = beam_at(spare_set, tag + 8 + pair);
             newer_beam = beam_at(first_set + pair % 16, tag + 4 + pair / 16);
             entry_pair(stream_beams, older_beam, newer_beam, stream, pairs);
+        end
+        deliver_all(stream);
+        settle();
+    endtask
+
+    // Three new lines are fetched under full-rate hits, so the older two hold
+    // both fill-buffer entries unwritten and the third waits for an entry.
+    // After the last stream request, sampled at edge n, the older line's rows
+    // are written in cycles n+5 and n+6 and reported written in cycle n+7.
+    // Its delivery is sampled at edge n+gap, so with gap 3 to 5 it compares
+    // while the line is still buffered or in the cycle of the written report,
+    // and its bypass reads the entry that the third line takes next.
+    task automatic written_under_bypass(input logic [14:0] stream_beams [4], input logic [14:0] older_beam,
+                                        input logic [14:0] newer_beam, input logic [14:0] third_beam,
+                                        input int gap, inout section_t stream [$]);
+        section_t older;
+        section_t newer;
+        section_t third;
+        longint   first_sampled;
+        longint   last_sampled;
+        int       bursts;
+
+        bursts = burst_edges.size();
+        older  = open_section(older_beam);
+        newer  = open_section(newer_beam);
+        third  = open_section(third_beam);
+        while (stream.size() < STREAM_DEPTH) begin
+            stream.push_back(open_section(stream_beams[random.below(4)]));
+        end
+
+        // Full-rate hits until both older lines are certainly buffered
+        first_sampled = edge_count + 1;
+        while (burst_edges.size() < bursts + 2 || edge_count < burst_edges[bursts + 1] + BUFFER_MARGIN) begin
+            if (stream.size() == 0) begin
+                fail("stream of hits ran out before two lines were buffered");
+                return;
+            end
+            last_sampled = edge_count + 1;
+            deliver(stream.pop_front());
+        end
+        check(ar_edges[older_beam] < ar_edges[newer_beam] && ar_edges[newer_beam] < ar_edges[third_beam] &&
+              first_sampled + 3 <= burst_edges[bursts],
+              $sformatf("beams %0d, %0d and %0d not fetched in order under the stream of hits", older_beam,
+                        newer_beam, third_beam));
+        for (int beat = 0; beat < 2; beat++) begin
+            check(beat_of(model.address_of(older_beam), beat) != beat_of(model.address_of(third_beam), beat),
+                  $sformatf("beams %0d and %0d have equal weights in beat %0d", older_beam, third_beam, beat));
+        end
+
+        // Older line requested as its rows are written
+        wait_edge(last_sampled + gap - 1);
+        deliver(older);
+        deliver(newer);
+        wait_deliveries();
+
+        // Third line through the released entry
+        settle();
+        deliver(third);
+        wait_deliveries();
+    endtask
+
+    // One case for each gap, with new beams in three sets and a stream of
+    // hits on a fourth
+    task automatic written_under_bypass_gaps(input int first_set, input int stream_set, input int tag);
+        logic [14:0] stream_beams [4];
+        section_t    stream [$];
+
+        for (int index = 0; index < 4; index++) begin
+            stream_beams[index] = beam_at(stream_set, tag + index);
+        end
+        while (stream.size() < STREAM_DEPTH) begin
+            stream.push_back(open_section(stream_beams[stream.size() % 4]));
+        end
+        settle();
+
+        for (int gap = 3; gap <= 5; gap++) begin
+            written_under_bypass(stream_beams, beam_at(first_set, tag + gap), beam_at(first_set + 1, tag + gap),
+                                 beam_at(first_set + 2, tag + gap), gap, stream);
         end
         deliver_all(stream);
         settle();
