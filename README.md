@@ -30,7 +30,7 @@ The three levels are listed in the following table.
 
 | Level | Core clock | Function | Status |
 |---|---|---|---|
-| `bwc` | 952.32 MHz | as specified (interface sections 1 to 7) | release 1.0, commit 850e576: `SIGNOFF PASS` on the RTL before the mends; release 1.1 (mended RTL): bench and front checks pass, layout build under way (run 25), not signed off |
+| `bwc` | 952.32 MHz | as specified (interface sections 1 to 7) | release 1.0, commit 850e576: `SIGNOFF PASS` on the RTL before the mends; release 1.1 (mended RTL): bench and front checks pass, layout build under way (runs 25 and 26), not signed off |
 | `bwc_eco` | 983.04 MHz | as `bwc` | as `bwc`: release 1.0 `SIGNOFF PASS`; release 1.1 not built yet |
 | `bwc_eco2` | 983.04 MHz | as `bwc`, with five counter snapshot registers and `CAPABILITY` bit 24 (interface section 8) | in no release: its RTL and bench patches, made again on the mended RTL, pass the front checks; its gate edit ran on release 1.0's `bwc_eco` database (runs 23, 24) and is to be made again on release 1.1's; not signed off |
 
@@ -71,17 +71,25 @@ on the mended RTL). Run 25 records the first part of the release build:
 - The layout (`make eco NUM_CORES=8`, from an empty build folder, on the
   RTL and flow of commit ad1efc8) passed synthesis, placement, the clock
   tree and the global route (+13.3 ps setup at SS with the flow's 40 ps
-  margin, no overflow). Its detailed route ran 2 h 6 min, through a
-  first iteration of 1 h 5 min (52,812 violations) to 60% of the second,
-  and was stopped by hand, since it could not end before this part had to
-  land. The stages ran 1.7 to 2.7 times slower than the same stages of
-  run 22, so the release build runs in parts resumed by make, the next
-  one from the detailed route (about four hours alone on this machine).
-- Still to run: the rest of the layout of `bwc`, the ECO rounds of
-  `bwc_eco`, the views, every own script on the final databases, both
-  sign-off runs under `--release` (with the equivalence of `bwc_eco` to
-  its base), and the figures of this README and the integration notes
-  from that build.
+  margin, no overflow). The stages ran 1.7 to 2.7 times slower than the
+  same stages of run 22, so the release build runs in parts resumed by
+  make.
+- Run 26 resumed it at the detailed route, which took 4 h and ended with
+  no violation. Extracted at SS before the repair after routing, one
+  endpoint missed setup by 26.7 ps, and hold was met at SS and FF
+  (+0.1 ps at FF). The repair after routing was running when run 26's
+  part landed.
+- Two bench changes came with run 26, both front-gate runs passing:
+  the settling wait now also runs past the last burst, which mends the
+  `pinned_set` failures on other seeds (commit ee4d361), and the
+  `bypass` run now holds a fill-buffer entry under a bypass delivery as
+  its line is written (commit 9f50fc2), a state that the bench had only
+  reached by timing.
+- Still to run: the repair after routing and the rest of the layout of
+  `bwc`, the ECO rounds of `bwc_eco`, the views, every own script on the
+  final databases, both sign-off runs under `--release` (with the
+  equivalence of `bwc_eco` to its base), and the figures of this README
+  and the integration notes from that build.
 
 **Release 1.0** is commit 850e576, which this README names by its
 commit, since no release tag is in the repository. Both revisions were
@@ -242,16 +250,15 @@ the fault cases, which must fail. Run records are in
 | `bwc_eco2`: setup and hold at 983.04 MHz, both modes, extracted | met | not measured | none yet |
 | `bwc_eco2`: equivalence with the patched RTL's netlist | equivalent, the edit and each round | not run on the `bwc_eco` database (trial copy: 16,548 of 16,549 registers, one undecided) | run 22 |
 | `bwc_eco2`: sign-off | `SIGNOFF PASS` | not run | none yet |
-| Release 1.1 (mends) | clean `make signoff`, both released levels, `--release` | not made: the layout build reached the detailed route (first part) | run 25 |
+| Release 1.1 (mends) | clean `make signoff`, both released levels, `--release` | not made: the layout build has routed `bwc` with no violation, and its repair after routing is under way | runs 25 and 26 |
 | Release 1.0 | clean `make signoff`, both revisions, `--release` | made: `make signoff` of 8299f94 from an empty build folder, both revisions `SIGNOFF PASS` under `--release`; release commit 850e576 | run 21 |
 
 Open items and known weaknesses:
 
-- Release 1.1 is not laid out or signed off. Its build was stopped in
-  the detailed route of `bwc` (run 25), and every layout
-  figure in the table above is release 1.0's. The mended RTL adds one
-  register on the core reset and a few gates on the probe's LRU view, and
-  its timing after routing is not known yet.
+- Release 1.1 is not laid out to GDS or signed off. Its build has routed
+  `bwc` (run 26), and every layout figure in the table above is release
+  1.0's. The routed database of the mended RTL missed setup by 26.7 ps at
+  one endpoint before its repair, and its final timing is not known yet.
 - The edit scripts of `bwc_eco2` (`eco/bwc_eco2/edit.tcl` and the route,
   rounds and repair beside it) name cells of release 1.0's `bwc_eco`
   netlist, such as the core reset synchronizer's second stage, which the
@@ -281,7 +288,8 @@ Open items and known weaknesses:
   ECO revision's files were built by a second make beside it. Every file
   was built by make from the committed files of commit 8299f94.
 - CI takes 25 minutes on commit 2417fa9 (31 to 36 minutes before, with
-  fewer checks side by side) against an aim of 20.
+  fewer checks side by side) against an aim of 20. The CI run of commit
+  99ce433 passed in 56 minutes (3,364 s).
 - Round 2's route of sized or added cells has not run since the route of
   run 17 stopped on a scan input pin (DRT-1231) and its repeat in the same
   session did not converge. The rounds needed no route, so that weakness
