@@ -55,9 +55,11 @@ point::
 
    [ERROR DRT-1231] Pin u_sections.state\[3820\]$_SDFFE_PP0P_/SI does not have access point
 
-The flow's repeat for that error (``eco_detailed_route``) removes the
-wires of the nets on the failing pins and routes again. It was running
-when this part landed.
+The flow's repeat for that error (``eco_detailed_route``) removed the
+wires of that pin's net and started the route again at 11:10, after 57
+minutes in this step. Its first iteration had reached 90% with 5,772
+violations at 11:53, at up to 41.4 GB, and the route was running when
+this part landed.
 
 3. Bench
 ========
@@ -109,6 +111,10 @@ The same at commit 9f50fc2                     bench 16 of 16 items (1,180 s);
                                                99.85% lines, 98.24% branches;
                                                mutants 28 of 30, control 20 of 20
                                                (survivors 11, 29)
+``make signoff-gate-eco2``, ``-j 4``, on the   lock, design pass; bench 16 of 16
+patched copy at commit 9586692                 items (1,701 s); 99.86% lines, 98.63%
+                                               branches; mutants 28 of 30, control
+                                               20 of 20 (survivors 11, 30)
 ``make bench`` and ``make bench-eco2`` at      12 of 12 runs pass on each
 commit ee4d361
 =============================================  ======================================
