@@ -112,7 +112,7 @@ The same at commit 9f50fc2                     bench 16 of 16 items (1,180 s);
                                                mutants 28 of 30, control 20 of 20
                                                (survivors 11, 29)
 ``make signoff-gate-eco2``, ``-j 4``, on the   lock, design pass; bench 16 of 16
-patched copy at commit 9586692                 items (1,701 s); 99.86% lines, 98.63%
+patched copy at commit 9f50fc2                 items (1,701 s); 99.86% lines, 98.63%
                                                branches; mutants 28 of 30, control
                                                20 of 20 (survivors 11, 30)
 ``make bench`` and ``make bench-eco2`` at      12 of 12 runs pass on each
