@@ -2263,6 +2263,39 @@ module bwc_tb;
         end
     endtask
 
+    // Stream of hits on four lines of one set
+    task automatic open_stream(input int stream_set, input int tag, output logic [14:0] stream_beams [4],
+                               output section_t stream [$]);
+        for (int index = 0; index < 4; index++) begin
+            stream_beams[index] = beam_at(stream_set, tag + index);
+        end
+        while (stream.size() < STREAM_DEPTH) begin
+            stream.push_back(open_section(stream_beams[stream.size() % 4]));
+        end
+        settle();
+    endtask
+
+    // Deliver the stream at the full rate until the lines of the next two
+    // bursts are certainly in the fill buffer, noting each request's edge
+    task automatic hits_until_buffered(input logic [14:0] stream_beams [4], input int bursts, input string awaited,
+                                       inout section_t stream [$], output longint sampled [$], output bit buffered);
+        // Stream sections are opened well ahead of their requests, behind the new lines
+        while (stream.size() < STREAM_DEPTH) begin
+            stream.push_back(open_section(stream_beams[random.below(4)]));
+        end
+
+        buffered = 0;
+        while (burst_edges.size() < bursts + 2 || edge_count < burst_edges[bursts + 1] + BUFFER_MARGIN) begin
+            if (stream.size() == 0) begin
+                fail($sformatf("stream of hits ran out before %s", awaited));
+                return;
+            end
+            sampled.push_back(edge_count + 1);
+            deliver(stream.pop_front());
+        end
+        buffered = 1;
+    endtask
+
     // Two new lines are fetched while hits on ready lines read the SRAMs in
     // every cycle, from before the older line's last beat. Neither can be
     // written, so the two hold both fill-buffer entries. Both are then sent
@@ -2278,25 +2311,17 @@ module bwc_tb;
         longint   sampled [$];
         longint   first_request;
         int       bursts;
+        bit       buffered;
         bit       passed;
 
         bursts = burst_edges.size();
         older  = open_section(older_beam);
         newer  = open_section(newer_beam);
 
-        // Stream sections are opened well ahead of their requests, behind the pair
-        while (stream.size() < STREAM_DEPTH) begin
-            stream.push_back(open_section(stream_beams[random.below(4)]));
-        end
-
         // Full-rate hits until the newer line is certainly buffered
-        while (burst_edges.size() < bursts + 2 || edge_count < burst_edges[bursts + 1] + BUFFER_MARGIN) begin
-            if (stream.size() == 0) begin
-                fail("stream of hits ran out before a pair was buffered");
-                return;
-            end
-            sampled.push_back(edge_count + 1);
-            deliver(stream.pop_front());
+        hits_until_buffered(stream_beams, bursts, "a pair was buffered", stream, sampled, buffered);
+        if (!buffered) begin
+            return;
         end
         first_request = edge_count + 1;
         deliver(older);
@@ -2347,13 +2372,7 @@ module bwc_tb;
         logic [14:0] stream_beams [4];
         section_t    stream [$];
 
-        for (int index = 0; index < 4; index++) begin
-            stream_beams[index] = beam_at(stream_set, tag + index);
-        end
-        while (stream.size() < STREAM_DEPTH) begin
-            stream.push_back(open_section(stream_beams[stream.size() % 4]));
-        end
-        settle();
+        open_stream(stream_set, tag, stream_beams, stream);
 
         for (int pair = 0; pair < 64; pair++) begin
             logic [14:0] older_beam;
@@ -2379,30 +2398,22 @@ module bwc_tb;
         section_t older;
         section_t newer;
         section_t third;
-        longint   first_sampled;
-        longint   last_sampled;
+        longint   sampled [$];
         int       bursts;
+        bit       buffered;
 
         bursts = burst_edges.size();
         older  = open_section(older_beam);
         newer  = open_section(newer_beam);
         third  = open_section(third_beam);
-        while (stream.size() < STREAM_DEPTH) begin
-            stream.push_back(open_section(stream_beams[random.below(4)]));
-        end
 
         // Full-rate hits until both older lines are certainly buffered
-        first_sampled = edge_count + 1;
-        while (burst_edges.size() < bursts + 2 || edge_count < burst_edges[bursts + 1] + BUFFER_MARGIN) begin
-            if (stream.size() == 0) begin
-                fail("stream of hits ran out before two lines were buffered");
-                return;
-            end
-            last_sampled = edge_count + 1;
-            deliver(stream.pop_front());
+        hits_until_buffered(stream_beams, bursts, "two lines were buffered", stream, sampled, buffered);
+        if (!buffered) begin
+            return;
         end
         check(ar_edges[older_beam] < ar_edges[newer_beam] && ar_edges[newer_beam] < ar_edges[third_beam] &&
-              first_sampled + 3 <= burst_edges[bursts],
+              sampled[0] + 3 <= burst_edges[bursts],
               $sformatf("beams %0d, %0d and %0d not fetched in order under the stream of hits", older_beam,
                         newer_beam, third_beam));
         for (int beat = 0; beat < 2; beat++) begin
@@ -2411,7 +2422,7 @@ module bwc_tb;
         end
 
         // Older line requested as its rows are written
-        wait_edge(last_sampled + gap - 1);
+        wait_edge(sampled[$] + gap - 1);
         deliver(older);
         deliver(newer);
         wait_deliveries();
@@ -2428,13 +2439,7 @@ module bwc_tb;
         logic [14:0] stream_beams [4];
         section_t    stream [$];
 
-        for (int index = 0; index < 4; index++) begin
-            stream_beams[index] = beam_at(stream_set, tag + index);
-        end
-        while (stream.size() < STREAM_DEPTH) begin
-            stream.push_back(open_section(stream_beams[stream.size() % 4]));
-        end
-        settle();
+        open_stream(stream_set, tag, stream_beams, stream);
 
         for (int gap = 3; gap <= 5; gap++) begin
             written_under_bypass(stream_beams, beam_at(first_set, tag + gap), beam_at(first_set + 1, tag + gap),
