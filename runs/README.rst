@@ -41,12 +41,13 @@ Run  What                    Stage        WNS (ps)   TNS (ps)      Hold    Overf
 24   bwc_eco2 round 1        stopped      n/a        n/a           n/a     0          29/77  n/a        24_eco2_round_1.rst
 25   release 1.1, part 1     global rte   +13        0             -1.6    0          stop   n/a        25_mends_part_1.rst
 26   release 1.1, part 2     routed       -27        -27           +0.1    0          0      n/a        26_mends_part_2.rst
+27   release 1.1, part 3     routed       -27        -27           +0.1    0          0      n/a        27_mends_part_3.rst
 ===  ======================  ===========  =========  ============  ======  =========  =====  =========  ===================================
 
 Hold, global route overflow and DRC are judged from the clock tree, the
 global route and the detailed route on. Runs 17, 19 and 20 are timed at the
-ECO period of 1017.25 ps, and their hold figures are at FF, as is run 26's.
-Run 26 gives the routed database's figures before its repair. The figures
+ECO period of 1017.25 ps, and their hold figures are at FF, as are those of runs 26 and 27.
+Runs 26 and 27 give the routed database's figures before its repair. The figures
 of runs 18 and 20 are those of their sign-off runs; run 21 gives those of
 its two release runs, ``bwc`` at 1.050 ns and ``bwc_eco`` at 1017.25 ps.
 

@@ -85,7 +85,14 @@ on the mended RTL). Run 25 records the first part of the release build:
   `bypass` run now holds a fill-buffer entry under a bypass delivery as
   its line is written (commit 9f50fc2), a state that the bench had only
   reached by timing.
-- Still to run: the repair after routing and the rest of the layout of
+- Run 27 built the layout again from an empty build folder on a new
+  machine, since run 26's build folder was not kept (commit 34632d5, the
+  RTL and flow of commit ad1efc8). The detailed route took 2 h and
+  ended with no violation, with run 26's wire length and via count, and
+  the repair after routing began from run 26's figures (-26.7 ps at one
+  endpoint at SS). Its route of the changed nets was running when run
+  27's part landed.
+- Still to run: the rest of the repair after routing and of the layout of
   `bwc`, the ECO rounds of `bwc_eco`, the views, every own script on the
   final databases, both sign-off runs under `--release` (with the
   equivalence of `bwc_eco` to its base), and the figures of this README
@@ -250,13 +257,13 @@ the fault cases, which must fail. Run records are in
 | `bwc_eco2`: setup and hold at 983.04 MHz, both modes, extracted | met | not measured | none yet |
 | `bwc_eco2`: equivalence with the patched RTL's netlist | equivalent, the edit and each round | not run on the `bwc_eco` database (trial copy: 16,548 of 16,549 registers, one undecided) | run 22 |
 | `bwc_eco2`: sign-off | `SIGNOFF PASS` | not run | none yet |
-| Release 1.1 (mends) | clean `make signoff`, both released levels, `--release` | not made: the layout build has routed `bwc` with no violation, and its repair after routing is under way | runs 25 and 26 |
+| Release 1.1 (mends) | clean `make signoff`, both released levels, `--release` | not made: the layout build has routed `bwc` with no violation, and its repair after routing is under way | runs 25 to 27 |
 | Release 1.0 | clean `make signoff`, both revisions, `--release` | made: `make signoff` of 8299f94 from an empty build folder, both revisions `SIGNOFF PASS` under `--release`; release commit 850e576 | run 21 |
 
 Open items and known weaknesses:
 
 - Release 1.1 is not laid out to GDS or signed off. Its build has routed
-  `bwc` (run 26), and every layout figure in the table above is release
+  `bwc` (runs 26 and 27), and every layout figure in the table above is release
   1.0's. The routed database of the mended RTL missed setup by 26.7 ps at
   one endpoint before its repair, and its final timing is not known yet.
 - The edit scripts of `bwc_eco2` (`eco/bwc_eco2/edit.tcl` and the route,
@@ -289,7 +296,9 @@ Open items and known weaknesses:
   was built by make from the committed files of commit 8299f94.
 - CI takes 25 minutes on commit 2417fa9 (31 to 36 minutes before, with
   fewer checks side by side) against an aim of 20. The CI run of commit
-  99ce433 passed in 56 minutes (3,364 s).
+  99ce433 passed in 56 minutes (3,364 s), and `.ci/run` on a clean clone
+  of commit 3e4852d with HOME unset passed in 46 minutes (2,738 s), beside
+  a layout run.
 - Round 2's route of sized or added cells has not run since the route of
   run 17 stopped on a scan input pin (DRT-1231) and its repeat in the same
   session did not converge. The rounds needed no route, so that weakness
