@@ -23,7 +23,7 @@ Placement                             13:34       17 min 27 s      1.7 GB
 Clock tree and its repair             13:59       25 min 18 s      2.5 GB
 Global route and its repair           14:36       37 min 12 s      3.9 GB
 Detailed route                        16:39       2 h 2 min 16 s   41.9 GB
-Repair after routing, round 1         running at  n/a              43.2 GB so far
+Repair after routing, round 1         running at  n/a              43.9 GB so far
                                       landing
 ====================================  ==========  ===============  ============
 
@@ -74,9 +74,9 @@ at 20% of its first iteration::
    [WARNING FLW-0903] Detailed route stopped on a pin without access (u_sections.state\[3820\]$_SDFFE_PP0P_/SI): rerouting its 1 nets
 
 The repeated route's first three iterations left 10,076, 1,374 and
-11,221 violations, which follows the pattern of the full route above,
-whose third iteration rips up every net in its tiles. The fourth was
-running at landing (18:35), at up to 43.2 GB of the machine's 47.
+11,221 violations, a rise in the third iteration like the full route's
+above. The fourth was at 90% with 3,918 violations at 18:48, at up to
+43.9 GB of the machine's 47, and was running at landing.
 
 4. Bench and CI
 ===============
@@ -88,7 +88,9 @@ tasks. The order of every random draw, section and delivery is kept, so
 before, and the bwc_eco2 bench patch still applies with no fuzz. The front
 checks gave the results in the following table. They ran in a separate
 worktree with no lock folder beside it, so their lock item read not
-applicable. The lock item ran in CI.
+applicable, and it read the same in the CI run on a clean clone. The lock
+item was then run alone in the main checkout for ``bwc`` and ``bwc_eco``
+(``signoff run ... --only lock``) and passed for both.
 
 =============================================  ======================================
 Check                                          Result
