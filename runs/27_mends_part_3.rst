@@ -23,7 +23,7 @@ Placement                             13:34       17 min 27 s      1.7 GB
 Clock tree and its repair             13:59       25 min 18 s      2.5 GB
 Global route and its repair           14:36       37 min 12 s      3.9 GB
 Detailed route                        16:39       2 h 2 min 16 s   41.9 GB
-Repair after routing, round 1         running at  n/a              43.9 GB so far
+Repair after routing, round 1         running at  n/a              44.8 GB so far
                                       landing
 ====================================  ==========  ===============  ============
 
@@ -76,7 +76,7 @@ at 20% of its first iteration::
 The repeated route's first three iterations left 10,076, 1,374 and
 11,221 violations, a rise in the third iteration like the full route's
 above. The fourth was at 90% with 3,918 violations at 18:48, at up to
-43.9 GB of the machine's 47, and was running at landing.
+44.8 GB of the machine's 47, and was running at landing.
 
 4. Bench and CI
 ===============
