@@ -90,12 +90,14 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 
 set changes [eco_report_changes $snapshot]
 
-# The changed nets are routed around the kept wires, and with them the
-# scan enable nets: every stop of the router on a pin without an access
-# point (DRT-1231) in runs 12 and 14 was on a flip-flop's scan enable pin,
-# reached by a kept wire, and each stop cost 10 to 35 minutes.
+# Only the changed nets are routed around the kept wires. A stop of the
+# router on a pin without an access point (DRT-1231) is answered inside
+# eco_route by routing that pin's net again. Routing the 1,035 scan enable
+# nets with them did not prevent such stops (runs 16, 17, 26 and 27 stopped
+# on scan input pins) and made every route of this stage a route of some
+# 1,100 nets over the whole core, at about 20 minutes an iteration (run 27).
 eco_place $snapshot {*}$place_args
-set violations [eco_route $snapshot $wires $reports/post_route_${round}_drc.rpt changed {SE}]
+set violations [eco_route $snapshot $wires $reports/post_route_${round}_drc.rpt changed]
 eco_release_clocks $held
 if {![design_is_routed]} {
   error "post_route: unrouted nets after detailed route in round $round"

@@ -583,10 +583,11 @@ proc eco_route {before wires drc_report {reroute changed} {terms {}}} {
 # The router stops on a pin without an access point (DRT-1231) where a kept
 # wire leads a router tile to a pin whose access points all lie in the next
 # tile. The wires of the nets on the failing pins are removed and the route
-# is repeated, three times at most. After that every signal wire goes and all
-# nets are routed again from their guides. Rerouting the 16,389 nets on
-# every scan input pin after one stop on a single one left 60,631 violations
-# (run 16). Returns the violations left.
+# is repeated, six times at most; with only the changed nets to route, a
+# repeat costs the pin access and the part of the route before the stop.
+# After that every signal wire goes and all nets are routed again from their
+# guides. Rerouting the 16,389 nets on every scan input pin after one stop on
+# a single one left 60,631 violations (run 16). Returns the violations left.
 proc eco_detailed_route {arguments} {
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
@@ -599,13 +600,13 @@ proc eco_detailed_route {arguments} {
     if {![string match *DRT-1231* "$message $log"]} {
       error $message
     }
-    if {$attempt > 4} {
+    if {$attempt > 7} {
       error "eco: detailed route stopped on a pin without access point after rerouting every net: $message"
     }
 
     set pins  [lsort -unique [regexp -all -inline {[^ ]+(?= does not have access point)} "$message $log"]]
     set names {}
-    if {$attempt <= 3} {
+    if {$attempt <= 6} {
       foreach pin $pins {
         set split [string last / $pin]
         set inst  [string range $pin 0 [expr {$split - 1}]]

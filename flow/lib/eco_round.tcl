@@ -54,12 +54,12 @@ proc eco_round_close {round before snapshot wires held changes} {
   }
   eco_place [eco_round_swaps_kept $snapshot] {*}$place_args
 
-  # The scan enable nets are routed again with the changed ones, as after
-  # the base's repair (DRT-1231 on scan enable pins reached by kept wires).
-  # Threshold voltage swaps alone change no net, and then every wire goes
-  # back as it was without a route.
+  # Only the changed nets are routed again, as after the base's repair, and
+  # a stop on a pin without an access point (DRT-1231) routes that pin's net
+  # again. Threshold voltage swaps alone change no net, and then every wire
+  # goes back as it was without a route.
   if {[llength [eco_changed_nets $snapshot]] > 0} {
-    set violations [eco_route $snapshot $wires $::env(REPORTS_DIR)/eco_${round}_drc.rpt changed {SE}]
+    set violations [eco_route $snapshot $wires $::env(REPORTS_DIR)/eco_${round}_drc.rpt changed]
   } else {
     set block [ord::get_db_block]
     dict for {name wire} $wires {
