@@ -156,15 +156,27 @@ $(BUILD)/routed.odb: $(RESULTS)/5_1_grt.odb
 
 # Slew, setup and hold repair on extracted wires, then fill. A round runs in
 # a session of its own. With POST_ROUTE_ROUNDS = 2, a second round runs on
-# the first one's database when the first writes the missed file. The base
-# is frozen with one round: the second stopped its route on a scan input pin
-# and did not converge in time (run 16).
-POST_ROUTE_ROUNDS ?= 1
+# the first one's database when the first writes the missed file; the second
+# stopped its route on a scan input pin and did not converge in time (run 16).
+#
+# The base takes no round: the routed database goes to the threshold voltage
+# swaps as it is. Extracted at SS, the routed mended design misses setup at
+# one endpoint by 26.7 ps, meets hold at SS and FF, and has every slew within
+# the Liberty limit of 320 ps (worst 300 ps); a swap closes such a miss
+# without a route (run 18: 31.8 ps). The round's route of its 74 changed nets
+# walks the whole core at about 25 minutes an iteration, after a stop on a
+# scan input pin without an access point, which takes it over two hours
+# (runs 26 to 28) and the release build past a working day.
+POST_ROUTE_ROUNDS ?= 0
 
 POST_ROUTE_RUN = $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/$(DESIGN)/post_route.tcl \
 	  POST_ROUTE_SDC=$(abspath $(FLOW_SDC)) POST_ROUTE_SETUP_MARGIN=$(POST_ROUTE_SETUP_MARGIN) \
 	  POST_ROUTE_HOLD_MARGIN=$(POST_ROUTE_HOLD_MARGIN) POST_ROUTE_MISSED=$(ROOT)/$(RESULTS)/5_2_route.missed
 
+ifeq ($(POST_ROUTE_ROUNDS),0)
+$(BUILD)/repaired.odb: $(BUILD)/routed.odb $(STAMPS)/post_route
+	cp $(BUILD)/routed.odb $@
+else
 $(BUILD)/repaired.odb: $(BUILD)/routed.odb $(STAMPS)/post_route
 	$(POST_ROUTE_RUN) POST_ROUTE_ROUND=1 RUN_LOG_NAME_STEM=5_2_post_route_1 \
 	  ROUTED_ODB=$(ROOT)/$(BUILD)/routed.odb REPAIRED_ODB=$(ROOT)/$(RESULTS)/5_2_route.odb
@@ -174,6 +186,7 @@ $(BUILD)/repaired.odb: $(BUILD)/routed.odb $(STAMPS)/post_route
 	    ROUTED_ODB=$(ROOT)/$(RESULTS)/5_2_route_1.odb REPAIRED_ODB=$(ROOT)/$(RESULTS)/5_2_route.odb; \
 	fi
 	cp $(RESULTS)/5_2_route.odb $@
+endif
 
 # From the swaps on, the design holds SLVT cells, so every later step loads
 # both flavors

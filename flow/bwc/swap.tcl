@@ -1,10 +1,10 @@
 # ============================================================================
 # swap.tcl
-# Threshold voltage swaps on the repaired, routed database
+# Threshold voltage swaps on the routed database
 # ============================================================================
-# The base is built in LVT. The repair after routing leaves the section-table
-# read short of the period at SS, because the cells that it resizes are timed
-# on estimated wires and rerouted (runs 12 to 16). A swap to SLVT keeps the
+# The base is built in LVT, and the routed database misses the period at SS
+# on the section-table read, which the global route's repair timed on
+# estimated wires (runs 12 to 16, 26 to 28). A swap to SLVT keeps the
 # footprint, the pins and every wire, so it is timed here on the extracted
 # parasitics that sign-off reads and needs no route. The swaps stop at the
 # base's SLVT share of 15%, which leaves the ECO room up to 28%.
