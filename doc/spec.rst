@@ -739,9 +739,12 @@ within 20 ps of the mean, the window macro's read enable missed setup by
 
 Routing and extraction made the long nets of run 12 slower than the global
 route's estimate (13 to 41% more capacitance on nets over 20 um), so the
-repair at global route works to a setup margin of 40 ps. The repair after
-routing keeps slew to 288 ps, 10% below the library's 320 ps, because it sees
-extracted wires; the earlier stages keep it to 250 ps on estimated wires.
+repair at global route works to a setup margin of 40 ps, and keeps slew to
+250 ps on estimated wires, below the library's 320 ps. The routed database
+is not repaired again with a route: each such route on this block walked
+the whole core and took one to more than two hours (runs 12 to 17 and 26 to
+28), so the last setup misses are closed by threshold voltage swaps, which
+keep every wire.
 
 9. Timing Budgets
 =================
@@ -810,10 +813,10 @@ budgets in the following table.
 Placed timing at SS, with scan flip-flops, clock gates, OCV and uncertainty,
 must be within 5% of the period (worst slack no worse than -52.5 ps) before
 routing starts. The base closes with SLVT cells at 15% or less to leave room for
-the ECO, whose cap is 28%. The flow builds the base in LVT and, after the
-repair on the routed database, swaps to SLVT the LVT cells on the paths
-within 20 ps of the period at SS, timed on the extracted wires, since a swap
-keeps every wire. Run 18 swapped 66 cells (0.1% of the cells).
+the ECO, whose cap is 28%. The flow builds the base in LVT and, on the
+routed database, swaps to SLVT the LVT cells on the paths within 20 ps of
+the period at SS, timed on the extracted wires, since a swap keeps every
+wire. Run 28 swapped 15 cells (run 18, after a routed repair: 66).
 
 10. Size
 ========

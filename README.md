@@ -12,11 +12,12 @@ revision `bwc_eco` at 983.04 MHz is reached by timing ECO rounds on the
 routed base, and the revision `bwc_eco2` adds counter snapshots to it by a
 functional ECO.
 
-![Layout of bwc, run 18](runs/final_layout.png)
+![Layout of bwc, run 28](runs/final_layout.png)
 
-The picture shows the final layout of `bwc` from run 18, after the repair
-on the routed database, the threshold voltage swaps and fill. `bwc_eco`
-has the same layout, since its ECO swapped threshold voltages only. The macros are grey and the density of the
+The picture shows the final layout of `bwc` of release 1.1's RTL from run
+28, after the threshold voltage swaps on the routed database and fill.
+`bwc_eco` has the same layout, since its ECO swapped threshold voltages
+only. The macros are grey and the density of the
 standard cells is in shades of blue, in squares of 5.4 um, with fillers,
 taps and decaps left out. The VDD straps of the power grid are drawn on M5
 to M9, one colour a layer, and the clock tree as lines from each clock
@@ -30,15 +31,15 @@ The three levels are listed in the following table.
 
 | Level | Core clock | Function | Status |
 |---|---|---|---|
-| `bwc` | 952.32 MHz | as specified (interface sections 1 to 7) | release 1.0, commit 850e576: `SIGNOFF PASS` on the RTL before the mends; release 1.1 (mended RTL): bench and front checks pass, layout build under way (runs 25 and 26), not signed off |
-| `bwc_eco` | 983.04 MHz | as `bwc` | as `bwc`: release 1.0 `SIGNOFF PASS`; release 1.1 not built yet |
+| `bwc` | 952.32 MHz | as specified (interface sections 1 to 7) | release 1.0, commit 850e576: `SIGNOFF PASS` on the RTL before the mends; release 1.1 (mended RTL): bench and front checks pass, laid out to GDS (run 28), sign-off runs under way, not signed off |
+| `bwc_eco` | 983.04 MHz | as `bwc` | as `bwc`: release 1.0 `SIGNOFF PASS`; release 1.1 laid out to GDS by its ECO rounds (run 28), not signed off |
 | `bwc_eco2` | 983.04 MHz | as `bwc`, with five counter snapshot registers and `CAPABILITY` bit 24 (interface section 8) | in no release: its RTL and bench patches, made again on the mended RTL, pass the front checks; its gate edit ran on release 1.0's `bwc_eco` database (runs 23, 24) and is to be made again on release 1.1's; not signed off |
 
 ## Status
 
 **Release 1.1** mends three defects of release 1.0 in both released
-levels, and is under way. It is not signed off, and no level of its RTL is
-laid out yet.
+levels, and is under way. Both released levels of its RTL are laid out to
+GDS (run 28), and neither is signed off yet.
 
 - An AXI4-Lite access could be accepted inside a core reset, when
   `rst_n` was first sampled low at an odd core edge. The core reset now
@@ -92,11 +93,24 @@ on the mended RTL). Run 25 records the first part of the release build:
   the repair after routing began from run 26's figures (-26.7 ps at one
   endpoint at SS). Its route of the changed nets was running when run
   27's part landed.
-- Still to run: the rest of the repair after routing and of the layout of
-  `bwc`, the ECO rounds of `bwc_eco`, the views, every own script on the
-  final databases, both sign-off runs under `--release` (with the
-  equivalence of `bwc_eco` to its base), and the figures of this README
-  and the integration notes from that build.
+- Run 28 built the layout again from an empty build folder on a new
+  machine (commit 41943c0, the RTL and flow of commit ad1efc8 up to the
+  detailed route). The repair round on the routed database, now routing
+  only its 74 changed nets (commit 17789b6), stopped on the same scan
+  input pin as before, and its repeat walked the whole core at about
+  25 minutes an iteration; it was stopped after 1 h 7 min. Since the
+  routed database's only miss against sign-off's limits was one setup
+  endpoint (-26.7 ps at SS), the flow now takes it to the threshold
+  voltage swaps without a routed repair (commit 6178fda): 15 swaps gave
+  +20.9 ps at SS, with hold +20.9 ps at SS and +0.1 ps at FF on the flow's
+  extraction. The ECO rounds of `bwc_eco` swapped 607 cells (0.54%) and
+  took setup at the ECO period from -11.8 to +14.7 ps at SS; round 2
+  changed nothing. Both final databases and GDS files exist.
+- Still to run or land: `make signoff SIGNOFF_FLAGS=--record` of run 28
+  was running at this README's commit (the base's views and own scripts
+  passed up to `check-targets`); then both sign-off runs under
+  `--release`, and the figures of this README and the integration notes
+  from that build.
 
 **Release 1.0** is commit 850e576, which this README names by its
 commit, since no release tag is in the repository. Both revisions were
@@ -257,15 +271,17 @@ the fault cases, which must fail. Run records are in
 | `bwc_eco2`: setup and hold at 983.04 MHz, both modes, extracted | met | not measured | none yet |
 | `bwc_eco2`: equivalence with the patched RTL's netlist | equivalent, the edit and each round | not run on the `bwc_eco` database (trial copy: 16,548 of 16,549 registers, one undecided) | run 22 |
 | `bwc_eco2`: sign-off | `SIGNOFF PASS` | not run | none yet |
-| Release 1.1 (mends) | clean `make signoff`, both released levels, `--release` | not made: the layout build has routed `bwc` with no violation, and its repair after routing is under way | runs 25 to 27 |
+| Release 1.1 (mends) | clean `make signoff`, both released levels, `--release` | not made: both levels are laid out to GDS from an empty build folder, and their sign-off runs were under way | runs 25 to 28 |
 | Release 1.0 | clean `make signoff`, both revisions, `--release` | made: `make signoff` of 8299f94 from an empty build folder, both revisions `SIGNOFF PASS` under `--release`; release commit 850e576 | run 21 |
 
 Open items and known weaknesses:
 
-- Release 1.1 is not laid out to GDS or signed off. Its build has routed
-  `bwc` (runs 26 and 27), and every layout figure in the table above is release
-  1.0's. The routed database of the mended RTL missed setup by 26.7 ps at
-  one endpoint before its repair, and its final timing is not known yet.
+- Release 1.1 is laid out to GDS (run 28) but not signed off, and every
+  layout figure in the table above is still release 1.0's. Without the
+  routed repair round, the base keeps the routed slews (worst 300 ps
+  against the Liberty limit of 320 ps) and the routed hold slack at FF
+  (+0.1 ps on the flow's extraction, where release 1.0's repair had
+  worked to a 5 ps margin).
 - The edit scripts of `bwc_eco2` (`eco/bwc_eco2/edit.tcl` and the route,
   rounds and repair beside it) name cells of release 1.0's `bwc_eco`
   netlist, such as the core reset synchronizer's second stage, which the
