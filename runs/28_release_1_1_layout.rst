@@ -138,22 +138,61 @@ Since the layout's figures moved from release 1.0's (one routed repair
 fewer, the mended RTL, and ``scan_en`` now timed in shift mode), the
 sign-off runs record them first. ``make signoff SIGNOFF_FLAGS=--record
 NUM_CORES=7`` was started at 00:36 on the same checkout and build folder,
-once the base's GDS existed, and ``make views-eco NUM_CORES=4`` beside it
-at 01:02, once the ECO revision's GDS existed. At this record's commit the
-base's views were written and checked, and its own scripts had passed up
-to ``check-targets`` on the final database (97,678 placed instances, +0.2%
-on the plan; SLVT 15 cells of 120,192), with every fault case failing as it
-must. The sign-off runs of both levels had not ended, so no sign-off
-verdict or figure of release 1.1 exists yet, and ``runs/signoff.csv``
-still holds release 1.0's.
+once the base's GDS existed. Its steps up to the base's sign-off run ended
+as follows.
+
+=============================================  ======================================
+Step                                           Result
+=============================================  ======================================
+``views-bwc``: GDS, LEF, netlist, Liberty at   written and read back, every item
+SS, TT and FF, SPEF, SDC per mode              passed
+Floorplan, placed and targets checks, their    pass; each fault case failed as it
+fault cases                                    must
+Skew, scan, scan enable and views fault        each failed as it must
+cases
+``check-targets`` on the final database        pass: 97,678 placed (+0.2% on the
+                                               plan), SLVT 0.0% of 120,192 cells
+                                               (15 cells)
+``check-scan`` on the final database           16 of 16 chains shift
+``check-skew`` on the final database           pass: port registers within 33.9 ps
+                                               (limit 50.8 ps), ``lite_clk``
+                                               insertion 413.2 ps (limit 420 ps)
+``check-scan-enable`` on the final database    pass: 0 of 16,451 SE pins untimed,
+                                               setup and hold
+=============================================  ======================================
+
+The base's sign-off run (``signoff run signoff/bwc.toml -j 7 --record``)
+started at 01:07. By 01:23 it had passed lock, placement, size,
+structure, design, grid, equiv, crossings and lvs, and it was running at
+this record's commit.
+
+``make views-eco NUM_CORES=4`` had been started beside it at 01:02 and was
+stopped at 01:08, so that the sign-off command could time the ECO revision
+in its place. ``signoff run signoff/bwc_eco.toml --only slack --record -j 4
+--out build/signoff/bwc_eco_slack`` then timed the final ``bwc_eco``
+database in both modes and corners::
+
+   PASS  slack        36 of 36 items passed, 615 s
+   figures: period_ns=1.0172 setup_slack_ns=0.014746 hold_slack_ns=0.000103
+   SIGNOFF PARTIAL bwc_eco (not signed off): 1 passed; ...
+
+So sign-off reads the ECO revision at +14.7 ps of setup at the ECO period
+and +0.1 ps of hold, as the flow did. That run wrote those three figures
+to ``runs/signoff.csv`` (``--only`` renews only its checks' figures); it is
+no sign-off, and the other figures of the file are still release 1.0's.
 
 8. Open in This Part
 ====================
 
-- The sign-off runs of both levels, and then both runs under
-  ``--release``.
-- Hold at FF is +0.1 ps on the flow's extraction of both levels. Release
-  1.0's routed repair had worked hold to a 5 ps margin; this layout keeps
-  the routed figure. Sign-off's own timing decides it.
+- The base's sign-off run was running at landing, and the stop ends it.
+  The ECO revision's round checks, views, own scripts and full sign-off
+  run have not run on this layout, nor has any run under ``--release``.
+- Hold is +0.1 ps at FF in both levels, read alike by the flow and by the
+  sign-off command (``bwc_eco``). Release 1.0's routed repair had worked
+  hold to a 5 ps margin; this layout keeps the routed figure.
 - CI was not run on the flow commits of this part. CI builds only up to
   placement, which they do not change.
+- The build folder is not kept from one machine to the next. From an empty
+  folder the base takes about 3 h 30 min to the detailed route and 25
+  minutes more to its GDS on this machine, so a release build needs the
+  ECO rounds and sign-off runs side by side to end within a session.

@@ -29,10 +29,10 @@ bwc_eco,excepted_endpoints,0
 bwc_eco,exceptions,2
 bwc_eco,fill_interval_excess_cycles,0
 bwc_eco,hit_latency_spread_cycles,0
-bwc_eco,hold_slack_ns,0.00266
+bwc_eco,hold_slack_ns,0.000103
 bwc_eco,period_ns,1.01725
 bwc_eco,power_mw,106.393
-bwc_eco,setup_slack_ns,0.010159
+bwc_eco,setup_slack_ns,0.014746
 bwc_eco,synth_cells,115224
 bwc_eco,timed_endpoints,70706
 bwc_eco,wire_length_um,1.25896e+06

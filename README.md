@@ -106,11 +106,19 @@ on the mended RTL). Run 25 records the first part of the release build:
   extraction. The ECO rounds of `bwc_eco` swapped 607 cells (0.54%) and
   took setup at the ECO period from -11.8 to +14.7 ps at SS; round 2
   changed nothing. Both final databases and GDS files exist.
-- Still to run or land: `make signoff SIGNOFF_FLAGS=--record` of run 28
-  was running at this README's commit (the base's views and own scripts
-  passed up to `check-targets`); then both sign-off runs under
-  `--release`, and the figures of this README and the integration notes
-  from that build.
+- In `make signoff SIGNOFF_FLAGS=--record` of run 28, the base's views
+  and every own script passed on the final database, with their fault
+  cases failing as they must: 16 of 16 chains shift, port registers
+  within 33.9 ps, `lite_clk` insertion 413.2 ps, every SE pin timed from
+  `scan_en`, 97,678 placed instances, 15 SLVT cells. The base's sign-off
+  run was running at this README's commit, and the stop ends it. The
+  sign-off command's timing of the final `bwc_eco` database (`--only
+  slack --record`, no sign-off) passed 36 of 36 items: +14.7 ps of setup
+  at the ECO period and +0.1 ps of hold.
+- Still to run: both levels' full sign-off runs and then both under
+  `--release`, the ECO revision's round checks, views and own scripts,
+  and the figures of this README and the integration notes from that
+  build.
 
 **Release 1.0** is commit 850e576, which this README names by its
 commit, since no release tag is in the repository. Both revisions were
