@@ -195,4 +195,4 @@ no sign-off, and the other figures of the file are still release 1.0's.
 - The build folder is not kept from one machine to the next. From an empty
   folder the base takes about 3 h 30 min to the detailed route and 25
   minutes more to its GDS on this machine, so a release build needs the
-  ECO rounds and sign-off runs side by side to end within a session.
+  ECO rounds and sign-off runs side by side to end within about six hours.
