@@ -162,9 +162,10 @@ cases
 =============================================  ======================================
 
 The base's sign-off run (``signoff run signoff/bwc.toml -j 7 --record``)
-started at 01:07. By 01:23 it had passed lock, placement, size,
-structure, design, grid, equiv, crossings and lvs, and it was running at
-this record's commit.
+started at 01:07. By 01:35 it had passed lock, placement, size,
+structure, design, grid, equiv, crossings, lvs and bench (16 of 16 items),
+and it was running at this record's commit, with slack, power, ir,
+gatesim, routing, drc, mutants and the rest still to report.
 
 ``make views-eco NUM_CORES=4`` had been started beside it at 01:02 and was
 stopped at 01:08, so that the sign-off command could time the ECO revision

@@ -111,7 +111,8 @@ on the mended RTL). Run 25 records the first part of the release build:
   cases failing as they must: 16 of 16 chains shift, port registers
   within 33.9 ps, `lite_clk` insertion 413.2 ps, every SE pin timed from
   `scan_en`, 97,678 placed instances, 15 SLVT cells. The base's sign-off
-  run was running at this README's commit, and the stop ends it. The
+  run had passed 10 checks, bench among them, and was running at this
+  README's commit; the stop ends it. The
   sign-off command's timing of the final `bwc_eco` database (`--only
   slack --record`, no sign-off) passed 36 of 36 items: +14.7 ps of setup
   at the ECO period and +0.1 ps of hold.
