@@ -226,9 +226,11 @@ again on release 1.1's database. The work so far, from runs 22 to 24:
 The measured results are compared with the targets in the following
 table. Figures marked run 25 are of the mended RTL of release 1.1. Every
 layout figure is still release 1.0's, of the RTL before the mends, since
-release 1.1 has no layout yet. Figures marked run 21 come from the release
-runs of run 21 (commit 8299f94) and its own scripts, whose figures equal those recorded in
-`runs/signoff.csv` by runs 18 and 20; the earlier runs named are those
+release 1.1's layout (run 28) has no finished sign-off run yet. Figures
+marked run 21 come from the release runs of run 21 (commit 8299f94) and
+its own scripts, whose figures equal those recorded in `runs/signoff.csv`
+by runs 18 and 20, apart from the setup and hold rows of `bwc_eco`, which
+run 28's slack check replaced; the earlier runs named are those
 that measured a figure before the layout (placement, starting
 utilization). CI figures are from `.ci/run` on a clean clone of commit
 8411273 with HOME unset (exit 0); `.ci/run` was run again on a clean clone
