@@ -33,7 +33,7 @@ RTL           := $(sort $(wildcard rtl/*.sv))
 SHARED_TCL    := flow/$(DESIGN)/setup.tcl flow/lib/ports.tcl flow/lib/scan.tcl
 FLOORPLAN_TCL := $(addprefix flow/$(DESIGN)/,size.tcl pins.tcl scan_swap.tcl floorplan.tcl tapcell.tcl pdn.tcl)
 PLACE_TCL     := flow/$(DESIGN)/global_place.tcl flow/$(DESIGN)/detail_place.tcl
-CTS_TCL       := flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/clock_repair.tcl flow/lib/clock.tcl
+CTS_TCL       := flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/clock_repair.tcl flow/lib/clock.tcl flow/lib/scan_ports.tcl
 
 STAMPS        := $(BUILD)/stamps
 
@@ -85,6 +85,17 @@ $(STAMPS)/post_route: flow/$(DESIGN)/post_route.tcl flow/lib/eco.tcl FORCE
 SWAP_SETUP_MARGIN := 20
 SWAP_HOLD_GUARD   := 10
 SWAP_SLVT_PCT     := 15
+
+# Clock leaf buffers further than this many um from the centre of their
+# registers move there, and port registers, those at the scan data ports
+# included, clocked more than this many ps before the mean arrival at SS get
+# delay buffers (flow/bwc/clock_eco.tcl)
+CLOCK_ECO_DISTANCE := 20
+CLOCK_ECO_EARLY    := 45
+
+$(STAMPS)/clock_eco: flow/$(DESIGN)/clock_eco.tcl flow/lib/eco.tcl flow/lib/clock.tcl flow/lib/ports.tcl \
+                     flow/lib/scan_ports.tcl flow/lib/held_route.tcl FORCE
+	$(call stamp_with,$(CLOCK_ECO_DISTANCE) $(CLOCK_ECO_EARLY))
 
 $(STAMPS)/swap: flow/$(DESIGN)/swap.tcl flow/lib/eco.tcl FORCE
 	$(call stamp_with,$(SWAP_SETUP_MARGIN) $(SWAP_HOLD_GUARD) $(SWAP_SLVT_PCT))
@@ -188,14 +199,21 @@ $(BUILD)/repaired.odb: $(BUILD)/routed.odb $(STAMPS)/post_route
 	cp $(RESULTS)/5_2_route.odb $@
 endif
 
+# The clock tree's leaf buffers and the scan port registers' clocks are
+# mended on the routed database, and only the changed nets are routed again
+$(BUILD)/clocked.odb: $(BUILD)/repaired.odb $(STAMPS)/clock_eco
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/$(DESIGN)/clock_eco.tcl RUN_LOG_NAME_STEM=5_2_clock_eco \
+	  CLOCK_ECO_IN=$(ROOT)/$(BUILD)/repaired.odb CLOCK_ECO_OUT=$(ROOT)/$@ CLOCK_ECO_SDC=$(abspath $(FLOW_SDC)) \
+	  CLOCK_ECO_DISTANCE=$(CLOCK_ECO_DISTANCE) CLOCK_ECO_EARLY=$(CLOCK_ECO_EARLY)
+
 # From the swaps on, the design holds SLVT cells, so every later step loads
 # both flavors
 FINAL_VT := LVT SLVT
 
 # The swaps write the flow's routed database, which fill takes next
-$(RESULTS)/5_route.odb: $(BUILD)/repaired.odb $(STAMPS)/swap
+$(RESULTS)/5_route.odb: $(BUILD)/clocked.odb $(STAMPS)/swap
 	$(ORFS) ASAP7_USE_VT="$(FINAL_VT)" run RUN_SCRIPT=$(ROOT)/flow/$(DESIGN)/swap.tcl RUN_LOG_NAME_STEM=5_2_swap \
-	  SWAP_IN=$(ROOT)/$(BUILD)/repaired.odb SWAP_OUT=$(ROOT)/$(RESULTS)/5_2_route.odb SWAP_SDC=$(abspath $(FLOW_SDC)) \
+	  SWAP_IN=$(ROOT)/$(BUILD)/clocked.odb SWAP_OUT=$(ROOT)/$(RESULTS)/5_2_route.odb SWAP_SDC=$(abspath $(FLOW_SDC)) \
 	  SWAP_SETUP_MARGIN=$(SWAP_SETUP_MARGIN) SWAP_HOLD_GUARD=$(SWAP_HOLD_GUARD) SWAP_SLVT_PCT=$(SWAP_SLVT_PCT)
 	$(ORFS) ASAP7_USE_VT="$(FINAL_VT)" do-5_3_fillcell do-5_route do-5_route.sdc
 

@@ -9,7 +9,7 @@ ECO2_STAMPS  := $(ECO2_BUILD)/stamps
 ECO2_RESULTS := $(ECO2_BUILD)/results/asap7/$(DESIGN)/eco2
 ECO2_SDC     := $(ECO2_BUILD)/$(DESIGN)_flow.sdc
 ECO2_TCL     := flow/lib/eco.tcl flow/lib/eco_round.tcl flow/lib/eco_edit.tcl flow/lib/scan.tcl \
-                eco/bwc_eco2/rounds.tcl eco/bwc_eco2/route.tcl \
+                eco/bwc_eco2/rounds.tcl flow/lib/held_route.tcl \
                 flow/constraints/$(DESIGN)_eco.sdc $(FLOW_SDC_PARTS)
 
 # The specification's share of instances touched against bwc_eco

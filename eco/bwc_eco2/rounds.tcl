@@ -4,7 +4,7 @@
 # ============================================================================
 
 # Route of the changed nets, which fills the rows again
-source [file join [file dirname [info script]] route.tcl]
+source $::env(FLOW_LIB_DIR)/held_route.tcl
 
 # A database with both flavors' abstracts, as the timing ECO reads it
 proc eco2_read {odb} {

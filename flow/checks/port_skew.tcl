@@ -55,9 +55,12 @@ if {$routed > 0} {
 set limit_ps     [expr {$::env(SKEW_LIMIT_PS)}]
 set insertion_ps [expr {$::env(SKEW_INSERTION_PS)}]
 
-# Registers at the ports, scan and clock ports aside
+# Registers at the ports, the scan data ports included, since sign-off
+# holds them to the same limit in func mode; scan_en and the clock ports
+# aside
 source [file join [file dirname [info script]] .. lib ports.tcl]
-set registers [port_register_names]
+source [file join [file dirname [info script]] .. lib scan_ports.tcl]
+set registers [port_add_scan_registers [port_register_names]]
 utl::report "Port registers: [dict size $registers]"
 
 set failures 0

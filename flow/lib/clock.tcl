@@ -539,6 +539,14 @@ proc clock_delay_early_registers {clock registers limit master} {
     utl::report [format "Clock %s round %d: %d leaf nets with early port registers, mean %.1f ps" \
       $clock $round [dict size $early] $mean]
   }
+  lassign [clock_port_spread $clock $registers] mean low high
+  utl::report [format "Clock %s: %d delay buffers, port registers %.1f to %.1f ps from the mean" \
+    $clock $added $low $high]
+}
+
+# Mean arrival of a clock at the slow corner and the earliest and latest of
+# the listed registers from it, in ps
+proc clock_port_spread {clock registers} {
   lassign [::clock_arrival::measure $clock] name pins means
   set mean [expr {[dict get $means slow] * 1e12}]
   set low  0.0
@@ -550,6 +558,91 @@ proc clock_delay_early_registers {clock registers limit master} {
       set high [expr {max($high, $off)}]
     }
   }
-  utl::report [format "Clock %s: %d delay buffers, port registers %.1f to %.1f ps from the mean" \
-    $clock $added $low $high]
+  return [list $mean $low $high]
+}
+
+# Whether an SRAM or other block lies wholly between two points, across the
+# line between them in x or in y
+proc clock_across_macro {x1 y1 x2 y2} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] mx1 my1 mx2 my2
+    if {$mx1 >= min($x1, $x2) && $mx2 <= max($x1, $x2) && $my1 <= max($y1, $y2) && $my2 >= min($y1, $y2)} {
+      return 1
+    }
+    if {$my1 >= min($y1, $y2) && $my2 <= max($y1, $y2) && $mx1 <= max($x1, $x2) && $mx2 >= min($x1, $x2)} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A leaf buffer whose registers lie in one channel can stand in the next:
+# the tree builder puts it at its cluster's centre, and when that falls on
+# an SRAM, legalization moves it out to whichever side is nearer. Its leaf
+# net then crosses the SRAM, and its registers' clock pins see the slew of
+# that wire (in run 28, 40 um over the SRAM pair of slice 1 and 85.6 ps at
+# TT, against sign-off's 60 ps).
+# Each leaf buffer, one whose loads are registers and the tree's dummy loads
+# (clkload*) only, that stands further than distance um from the centre of
+# its registers with a block wholly between moves to that centre, with its
+# dummy loads. Nets to a clock gate, a buffer or a macro's clock pin keep the
+# buffers that the tree and its repair placed to balance them. The caller
+# legalizes. Returns the number moved.
+proc clock_move_stray_leaf_buffers {distance} {
+  set block [ord::get_db_block]
+  set reach [expr {$distance * [$block getDbUnitsPerMicron]}]
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver  ""
+    set sinks   {}
+    set dummies {}
+    set leaf    1
+    foreach iterm [$net getITerms] {
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {[string match clkload* [$inst getName]]} {
+        lappend dummies $inst
+      } elseif {[regexp {^(BUF|INV|CKINV|HB|ICG)} $master] || [[$inst getMaster] isBlock]} {
+        set leaf 0
+      } else {
+        lappend sinks $iterm
+      }
+    }
+    if {!$leaf || $driver eq "" || [llength $sinks] == 0 || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      continue
+    }
+    set x 0
+    set y 0
+    foreach iterm $sinks {
+      set box [$iterm getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set x [expr {$x / [llength $sinks]}]
+    set y [expr {$y / [llength $sinks]}]
+    set box [$driver getBBox]
+    set off [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$off <= $reach || ![clock_across_macro {*}[$driver getLocation] $x $y]} {
+      continue
+    }
+    utl::report [format "Leaf buffer %s stands %.1f um from the centre of its %d loads: moved to (%.1f, %.1f) with %d dummy loads" \
+      [$driver getName] [expr {$off / double([$block getDbUnitsPerMicron])}] [llength $sinks] \
+      [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}] [llength $dummies]]
+    foreach inst [list $driver {*}$dummies] {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+    incr moved
+  }
+  utl::report "Leaf buffers moved to their registers: $moved"
+  return $moved
 }
