@@ -374,15 +374,15 @@ The block has full scan in 16 chains. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``, and each chain lies in one clock domain. ``scan_en`` selects
 shift and also opens all clock gates of the block. In shift both clocks run at
 100 MHz. In ``func`` mode ``scan_en`` must be held at 0. The chains are listed
-in the following table, as traced in the netlist view of run 15. Each scan
-flip-flop inverts, so a chain with an odd number of inversions delivers its
-input inverted.
+in the following table, from the flow's scan chain report of run 30. Each
+scan flip-flop inverts, so a chain with an odd number of inversions delivers
+its input inverted.
 
 ===================================  ============  ==========  =============
 Chains                               Clock         Flip-flops  Polarity
 ===================================  ============  ==========  =============
-0, 5, 10                             ``clk``       1,086 each  non-inverting
-1 to 4, 6 to 9, 11 to 14             ``clk``       1,087 each  inverting
+0, 7                                 ``clk``       1,086 each  non-inverting
+1 to 6, 8 to 14                      ``clk``       1,087 each  inverting
 15                                   ``lite_clk``  87          inverting
 ===================================  ============  ==========  =============
 
@@ -392,9 +392,10 @@ global placement (``scan_chains.rpt``), and ``make check-scan`` traces the
 chains in the netlist of a database and shifts through every one of them. The
 ``bwc_eco`` logic, scan included, is held equivalent to the frozen netlist of
 ``bwc``, so its chains are the same. ``bwc_eco2`` adds its 160 snapshot
-flip-flops to the 15 ``clk`` chains, shortest chain first, so that seven of
-them hold 1,098 flip-flops and eight hold 1,097. Its own flow writes the
-chain report of its database.
+flip-flops to the 15 ``clk`` chains, shortest chain first; on release 1.0's
+database, where three chains held 1,086 flip-flops, seven of them then held
+1,098 and eight 1,097. Its own flow writes the chain report of its
+database.
 
 7. Hand-off Views
 =================

@@ -702,7 +702,10 @@ and at 55.0 ps with extracted wires after routing, so extraction widens the
 spread by about a third. After the tree is built, each leaf net whose port
 registers arrive more than 30 ps before the mean at SS on estimated wires
 gives those registers a buffer of their own (BUFx2), which delays them by
-about 15 ps.
+about 15 ps. The port registers are those at the signal ports and those at
+the scan data ports, since each scan input pin keeps its checks in func mode
+and sign-off holds the registers at ``scan_in`` and ``scan_out`` to the same
+limit there.
 
 =============================  ============  ==================================
 Quantity                       Value         Derivation
@@ -745,6 +748,22 @@ is not repaired again with a route: each such route on this block walked
 the whole core and took one to more than two hours (runs 12 to 17 and 26 to
 28), so the last setup misses are closed by threshold voltage swaps, which
 keep every wire.
+
+The tree builder puts each leaf buffer at its cluster's centre, and where
+that falls on an SRAM, legalization moves the buffer out to the nearer side,
+which can be the far side from its registers. Its leaf net then crosses the
+SRAM, and its registers' clock pins see the slew of that wire (85.6 ps at
+TT against 60 ps, with 40 um nets over slice 1's SRAM pair, in run 29).
+After the tree is built, and again after the balancing above, each leaf
+buffer that stands more than 20 um from the centre of its registers, with a
+macro wholly between, moves to that centre with its dummy loads.
+
+A clock stage on the routed database measures both on extracted wires and
+mends what is still out: each port register clocked more than 45 ps before
+the mean at SS gets a chain of delay buffers (BUFx2, about 20 ps each), and
+each leaf buffer standing as above moves. It is the one step after routing
+that routes, and it routes only the nets that it changed, with every other
+wire held. With nothing to mend it leaves the database as it is.
 
 9. Timing Budgets
 =================
