@@ -92,10 +92,13 @@ SWAP_SLVT_PCT     := 15
 # delay buffers (flow/bwc/clock_eco.tcl)
 CLOCK_ECO_DISTANCE := 20
 CLOCK_ECO_EARLY    := 45
+# Leaf nets with a register clock pin over this many ps of slew at SS get
+# their far registers and their buffer moved (sign-off: 60 ps at TT)
+CLOCK_ECO_SLEW     := 55
 
 $(STAMPS)/clock_eco: flow/$(DESIGN)/clock_eco.tcl flow/lib/eco.tcl flow/lib/clock.tcl flow/lib/ports.tcl \
                      flow/lib/scan_ports.tcl flow/lib/held_route.tcl FORCE
-	$(call stamp_with,$(CLOCK_ECO_DISTANCE) $(CLOCK_ECO_EARLY))
+	$(call stamp_with,$(CLOCK_ECO_DISTANCE) $(CLOCK_ECO_EARLY) $(CLOCK_ECO_SLEW))
 
 $(STAMPS)/swap: flow/$(DESIGN)/swap.tcl flow/lib/eco.tcl FORCE
 	$(call stamp_with,$(SWAP_SETUP_MARGIN) $(SWAP_HOLD_GUARD) $(SWAP_SLVT_PCT))
@@ -204,7 +207,7 @@ endif
 $(BUILD)/clocked.odb: $(BUILD)/repaired.odb $(STAMPS)/clock_eco
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/$(DESIGN)/clock_eco.tcl RUN_LOG_NAME_STEM=5_2_clock_eco \
 	  CLOCK_ECO_IN=$(ROOT)/$(BUILD)/repaired.odb CLOCK_ECO_OUT=$(ROOT)/$@ CLOCK_ECO_SDC=$(abspath $(FLOW_SDC)) \
-	  CLOCK_ECO_DISTANCE=$(CLOCK_ECO_DISTANCE) CLOCK_ECO_EARLY=$(CLOCK_ECO_EARLY)
+	  CLOCK_ECO_DISTANCE=$(CLOCK_ECO_DISTANCE) CLOCK_ECO_EARLY=$(CLOCK_ECO_EARLY) CLOCK_ECO_SLEW=$(CLOCK_ECO_SLEW)
 
 # From the swaps on, the design holds SLVT cells, so every later step loads
 # both flavors
