@@ -424,11 +424,10 @@ timing arcs.
 reads the LEF abstract with the kit's technology LEF and the three Liberty
 models, and holds the Liberty pins and the netlist's ports to the LEF pins.
 It also counts the clock-to-output, setup and hold arcs, checks each model's
-supply voltage and finds both clocks in each SDC file. The views of ``bwc``
-were built from run 18's final database and those of ``bwc_eco`` from run
-20's, and both were read back in this way: every item passed (1,852 signal
-pins, 1,128 clock-to-output arcs and 688 setup and hold arcs at each corner,
-and the ``func`` SDC of ``bwc_eco`` at 1017.25 ps and 2034.5 ps). GDS and
+supply voltage and finds both clocks in each SDC file. The views of both
+revisions were built from run 30's final databases and read back in this
+way: every item of ``bwc`` passed (1,852 signal pins, 1,128 clock-to-output
+arcs and 688 setup and hold arcs at each corner), and so did every item of ``bwc_eco``. GDS and
 SPEF are written but not read back.
 
 8. Revisions
@@ -473,10 +472,10 @@ following table.
      - as ``bwc``, with the counter snapshots of section 8 and
        ``CAPABILITY`` bit 24 set
    * - Cells
-     - as built by the flow, LVT with 66 cells swapped to SLVT after the
-       repair on the routed database (run 18)
-     - ``bwc`` with 350 more cells swapped to SLVT (0.30% of the instances,
-       run 19); the rules allow resizing, swaps, buffers and moves on at
+     - as built by the flow, LVT with 54 cells swapped to SLVT on the
+       routed database (run 30)
+     - ``bwc`` with 873 more cells swapped to SLVT (0.77% of the instances,
+       run 30); the rules allow resizing, swaps, buffers and moves on at
        most 4% of the instances, with SLVT at most 28% of the cells
      - ``bwc_eco`` with about 720 cells added by the gate edit (160
        snapshot flip-flops), and the repair's cells; at most 1.5% of the

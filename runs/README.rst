@@ -44,6 +44,7 @@ Run  What                    Stage        WNS (ps)   TNS (ps)      Hold    Overf
 27   release 1.1, part 3     routed       -27        -27           +0.1    0          0      n/a        27_mends_part_3.rst
 28   release 1.1, part 4     GDS          +21 / +15  0             +0.1    0          0      n/a        28_release_1_1_layout.rst
 29   release 1.1, clocks     sign-off     +21        0             +0.1    0          0      n/a        29_release_1_1_clocks.rst
+30   release 1.1, clean      GDS          +22 / +11  0             +1.8    0          0      15,282     30_release_1_1_clean.rst
 ===  ======================  ===========  =========  ============  ======  =========  =====  =========  ===================================
 
 Hold, global route overflow and DRC are judged from the clock tree, the
@@ -52,7 +53,9 @@ ECO period of 1017.25 ps, and their hold figures are at FF, as are those of runs
 Runs 26 and 27 give the routed database's figures before its repair. Run 28
 gives the flow's own figures after the swaps, ``bwc`` at 1.050 ns and
 ``bwc_eco`` at 1017.25 ps, with hold at FF, and run 29 those of the
-sign-off run of ``bwc`` on run 28's layout, which failed on clocks. The figures
+sign-off run of ``bwc`` on run 28's layout, which failed on clocks. Run 30
+gives the sign-off command's figures of ``bwc`` (setup at SS, hold at FF,
+cell area) and the flow's figure of ``bwc_eco``'s setup at the ECO period. The figures
 of runs 18 and 20 are those of their sign-off runs; run 21 gives those of
 its two release runs, ``bwc`` at 1.050 ns and ``bwc_eco`` at 1017.25 ps.
 

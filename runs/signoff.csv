@@ -3,20 +3,20 @@ bwc,bench_fill_interval_cycles,4
 bwc,bench_fill_lanes,16
 bwc,bench_hit_interval_cycles,2
 bwc,bench_hit_latency_cycles,6
-bwc,cell_area_um2,15499.3
+bwc,cell_area_um2,15281.7
 bwc,core_area_um2,46970.5
 bwc,die_area_um2,47973.1
 bwc,excepted_endpoints,0
-bwc,exceptions,2
+bwc,exceptions,1
 bwc,fill_interval_excess_cycles,0
 bwc,hit_latency_spread_cycles,0
-bwc,hold_slack_ns,0.00266
+bwc,hold_slack_ns,0.001814
 bwc,period_ns,1.05
-bwc,power_mw,104.129
-bwc,setup_slack_ns,0.023331
-bwc,synth_cells,88301
-bwc,timed_endpoints,70706
-bwc,wire_length_um,1.25896e+06
+bwc,power_mw,102.506
+bwc,setup_slack_ns,0.022179
+bwc,synth_cells,88155
+bwc,timed_endpoints,87161
+bwc,wire_length_um,1.19467e+06
 bwc_eco,bench_fill_interval_cycles,4
 bwc_eco,bench_fill_lanes,16
 bwc_eco,bench_hit_interval_cycles,2

@@ -12,18 +12,18 @@ revision `bwc_eco` at 983.04 MHz is reached by timing ECO rounds on the
 routed base, and the revision `bwc_eco2` adds counter snapshots to it by a
 functional ECO.
 
-![Layout of bwc, run 28](runs/final_layout.png)
+![Layout of bwc, run 30](runs/final_layout.png)
 
-The picture shows the final layout of `bwc` of release 1.1's RTL from run
-28, after the threshold voltage swaps on the routed database and fill.
-`bwc_eco` has the same layout, since its ECO swapped threshold voltages
-only. The macros are grey and the density of the
-standard cells is in shades of blue, in squares of 5.4 um, with fillers,
-taps and decaps left out. The VDD straps of the power grid are drawn on M5
-to M9, one colour a layer, and the clock tree as lines from each clock
-buffer to the tree cells that it drives, with the leaf buffers marked in
-orange. Signal wires are not drawn. `make picture` draws it from the final
-database by default.
+The picture shows the final layout of `bwc` of release 1.1 from run 30
+(commit e17a2cf's flow), after the clock stage and the threshold voltage
+swaps on the routed database and fill. `bwc_eco` has the same layout,
+since its ECO swaps threshold voltages only. The macros are grey and the
+density of the standard cells is in shades of blue, in squares of 5.4 um,
+with fillers, taps and decaps left out. The VDD straps of the power grid
+are drawn on M5 to M9, one colour a layer, and the clock tree as lines
+from each clock buffer to the tree cells that it drives, with the leaf
+buffers marked in orange. Signal wires are not drawn. `make picture`
+draws it from the final database by default.
 
 ## Revisions
 
@@ -38,16 +38,15 @@ The three levels are listed in the following table.
 ## Status
 
 **Release 1.1** mends three defects of release 1.0 in both released
-levels, and is under way. Both released levels of its RTL are laid out to
-GDS (run 28), and neither is signed off yet.
+levels:
 
-- An AXI4-Lite access could be accepted inside a core reset, when
-  `rst_n` was first sampled low at an odd core edge. The core reset now
-  passes one register after its synchronizer, and the AXI4-Lite slave
-  reads the synchronizer's output one cycle ahead, so that no access is
-  accepted after the edge at which the core reset first acts. The core
-  reset's edges move by one (interface section 6: the core is reset at
-  edges a+3 to b+2).
+- An AXI4-Lite access could be accepted inside a core reset, when `rst_n`
+  was first sampled low at an odd core edge. The core reset now passes one
+  register after its synchronizer, and the AXI4-Lite slave reads the
+  synchronizer's output one cycle ahead, so that no access is accepted
+  after the edge at which the core reset first acts. The core reset's
+  edges move by one (interface section 6: the core is reset at edges a+3
+  to b+2).
 - A miss in the cycle after a hit whose pin cancelled with its own
   delivery's unpin evicted the line just hit. The probe view now applies
   the pending probe touch to the LRU order too.
@@ -55,173 +54,61 @@ GDS (run 28), and neither is signed off yet.
   and clock gate test enable under the scan ports' budget, and the flow's
   constraint file says what the flow and sign-off do.
 
-The RTL and constraint mends are commit ad1efc8 and the bench's cases
-commit eecfd1c (each case fails on the RTL of commit 192c2fa and passes
-on the mended RTL). Run 25 records the first part of the release build:
+The RTL and constraint mends are commit ad1efc8, and the bench's cases
+commit eecfd1c: each case fails on the RTL of commit 192c2fa and passes on
+the mended RTL. On the mended RTL the sign-off command's front checks pass
+(lock, design, bench 16 of 16 items, coverage, mutants), and so does the
+four-state check.
 
-- On the mended RTL the sign-off command's front checks pass: lock,
-  design, bench (16 of 16 items, 12 runs), coverage and mutants (`make
-  signoff-gate`, figures in the target table), and the four-state check
-  passes. A mutant of the fill-buffer entry record survived the first
-  draw and got a bench case (commit 65d8b1d), which kills it. On the
-  patched `bwc_eco2` copy the same checks pass with 28 of 30 mutants and
-  20 of 20 in the control logic (`make signoff-gate-eco2`).
-- `make check-scan-enable` finds all 16,448 SE pins timed from `scan_en`
-  for setup and hold in shift mode on the placed database, and fails on
-  its fault case, which holds `scan_en` at 1 as release 1.0 did.
-- The layout (`make eco NUM_CORES=8`, from an empty build folder, on the
-  RTL and flow of commit ad1efc8) passed synthesis, placement, the clock
-  tree and the global route (+13.3 ps setup at SS with the flow's 40 ps
-  margin, no overflow). The stages ran 1.7 to 2.7 times slower than the
-  same stages of run 22, so the release build runs in parts resumed by
-  make.
-- Run 26 resumed it at the detailed route, which took 4 h and ended with
-  no violation. Extracted at SS before the repair after routing, one
-  endpoint missed setup by 26.7 ps, and hold was met at SS and FF
-  (+0.1 ps at FF). The repair after routing was running when run 26's
-  part landed.
-- Two bench changes came with run 26, both front-gate runs passing:
-  the settling wait now also runs past the last burst, which mends the
-  `pinned_set` failures on other seeds (commit ee4d361), and the
-  `bypass` run now holds a fill-buffer entry under a bypass delivery as
-  its line is written (commit 9f50fc2), a state that the bench had only
-  reached by timing.
-- Run 27 built the layout again from an empty build folder on a new
-  machine, since run 26's build folder was not kept (commit 34632d5, the
-  RTL and flow of commit ad1efc8). The detailed route took 2 h and
-  ended with no violation, with run 26's wire length and via count, and
-  the repair after routing began from run 26's figures (-26.7 ps at one
-  endpoint at SS). Its route of the changed nets was running when run
-  27's part landed.
-- Run 28 built the layout again from an empty build folder on a new
-  machine (commit 41943c0, the RTL and flow of commit ad1efc8 up to the
-  detailed route). The repair round on the routed database, now routing
-  only its 74 changed nets (commit 17789b6), stopped on the same scan
-  input pin as before, and its repeat walked the whole core at about
-  25 minutes an iteration; it was stopped after 1 h 7 min. Since the
-  routed database's only miss against sign-off's limits was one setup
-  endpoint (-26.7 ps at SS), the flow now takes it to the threshold
-  voltage swaps without a routed repair (commit 6178fda): 15 swaps gave
-  +20.9 ps at SS, with hold +20.9 ps at SS and +0.1 ps at FF on the flow's
-  extraction. The ECO rounds of `bwc_eco` swapped 607 cells (0.54%) and
-  took setup at the ECO period from -11.8 to +14.7 ps at SS; round 2
-  changed nothing. Both final databases and GDS files exist.
-- In `make signoff SIGNOFF_FLAGS=--record` of run 28, the base's views
-  and every own script passed on the final database, with their fault
-  cases failing as they must: 16 of 16 chains shift, port registers
-  within 33.9 ps, `lite_clk` insertion 413.2 ps, every SE pin timed from
-  `scan_en`, 97,678 placed instances, 15 SLVT cells. The base's sign-off
-  run had passed 10 checks, bench among them, and was running at this
-  README's commit; the stop ends it. The
-  sign-off command's timing of the final `bwc_eco` database (`--only
-  slack --record`, no sign-off) passed 36 of 36 items: +14.7 ps of setup
-  at the ECO period and +0.1 ps of hold.
-- Still to run: both levels' full sign-off runs and then both under
-  `--release`, the ECO revision's round checks, views and own scripts,
-  and the figures of this README and the integration notes from that
-  build.
+Run 30 built release 1.1 from an empty build folder with `make eco
+NUM_CORES=8` (commit b4a0da9, then e17a2cf from the clock stage on), and
+signed both levels off beside it:
 
-**Release 1.0** is commit 850e576, which this README names by its
-commit, since no release tag is in the repository. Both revisions were
-built from an empty build folder by `make signoff` of commit 8299f94
-(run 21), with the ECO rounds, every own script and both sign-off runs
-under the release bars:
+- The clock tree now takes leaf buffers that stand across an SRAM from
+  their registers back to them, and balances the registers at the scan
+  data ports with the other port registers; a clock stage on the routed
+  database measures both on extracted wires and moves the far registers
+  and the buffer of any leaf net whose clock pin slew is over 55 ps at SS.
+  On run 28's layout the sign-off of `bwc` had failed on these two
+  figures alone (run 29: port registers 73.2 ps from the mean against
+  52.5 ps, clock pin slew 85.6 ps at TT against 60 ps).
+- `bwc`: 54 cells swapped to SLVT on the routed database, setup +22.2 ps at
+  SS and hold +1.8 ps at FF on the flow's extraction, port registers
+  -38.2 to +32.9 ps from the mean, worst clock pin slew 59.4 ps at SS.
+  Its own scripts pass on the final database with their fault cases, and the sign-off command's timing, power, routing, size, placement and constraint checks pass (`--only`, recorded); its release run is under way.
+- `bwc_eco`: round 1 swapped 873 cells (0.77% of the instances) and took
+  setup at the ECO period from -10.6 to +10.9 ps at SS; round 2 found
+  nothing failing and changed nothing. Its round checks pass (equivalence proved for each round); its own scripts, recorded figures and release run are under way.
 
-- `bwc` at 952.32 MHz: `SIGNOFF PASS`, 29 checks passed
-  (`signoff run signoff/bwc.toml -j 8 --release`), setup +23.3 ps at SS,
-  hold +2.7 ps at FF.
-- `bwc_eco` at 983.04 MHz: `SIGNOFF PASS`, 30 checks passed
-  (`signoff run signoff/bwc_eco.toml -j 8 --release`), setup +10.2 ps at
-  SS, hold +2.7 ps at FF, 0.30% of the instances touched, SLVT 0.3%,
-  equivalent to the frozen netlist, no change to the frozen base.
-- `make signoff` ended with `make signoff: every step passed`.
+See [runs/30_release_1_1_clean.rst](runs/30_release_1_1_clean.rst), and
+[runs/29_release_1_1_clocks.rst](runs/29_release_1_1_clocks.rst) for the
+sign-off failure that the clock mends answer.
 
-Only a `SIGNOFF PASS` of the `signoff` command counts as sign-off, and the
-block is one flat level, so its sign-off timing is the flat timing. Commit
-850e576 states the release; it differs from commit 8299f94 only in
-documents and records. See
-[runs/21_release_1_0.rst](runs/21_release_1_0.rst).
+**Release 1.0** is commit 850e576, which this README names by its commit,
+since no release tag is in the repository. Both revisions were built from
+an empty build folder by `make signoff SIGNOFF_FLAGS=--release` of commit
+8299f94 and passed: `bwc` `SIGNOFF PASS` with 29 checks (setup +23.3 ps at
+SS, hold +2.7 ps at FF), `bwc_eco` `SIGNOFF PASS` with 30 checks (setup
++10.2 ps, hold +2.7 ps, 0.30% of the instances touched). Its RTL carries the
+three defects above. See [runs/21_release_1_0.rst](runs/21_release_1_0.rst).
 
-How run 21 ran: `make signoff` was started on an empty build folder at
-8299f94, stopped once by a session stop in the detailed route and once by
-hand to change its flags, and each time started again with the same
-checkout and build folder, where make kept the stages whose inputs'
-content had not changed. Its last part ran as `make signoff
-SIGNOFF_FLAGS=--release NUM_CORES=8`, so that each revision's sign-off run
-was also its release run; the figures were not recorded again, and the
-`record` check of each run found them within 2% of `runs/signoff.csv`
-(runs 18 and 20). To fit the session, the ECO rounds, the ECO revision's
-GDS and its views were built by a second make (`make eco views-eco`) in
-the same folder beside it; `make signoff` found them built and ran all of
-the ECO revision's checks itself.
-
-Run 21's databases are the same files as those of the incremental build
-that gave runs 15, 18, 19 and 20 (sha1 of the routed, repaired and final
-base databases and of each ECO round's database; the GDS files equal by
-KLayout's `strmcmp` apart from their date records). The figures below
-are therefore run 21's and those runs' alike.
-
-- `bwc`: after the repair on the routed database, the flow swaps LVT cells
-  to SLVT on the paths within 20 ps of the period at SS, timed on the
-  extracted wires, with no route, since a swap keeps every wire: 66 cells.
-  Setup at SS went from -31.8 ps (run 15) to +23.3 ps. See
-  [runs/18_base_vt_swaps.rst](runs/18_base_vt_swaps.rst).
-- `bwc_eco`: round 1 swapped 350 cells on the paths that fail at the ECO
-  period, timed on extracted wires, with no route, and took setup at SS
-  from -8.4 ps (7 endpoints) to +10.2 ps. Round 2 found nothing failing
-  and changed nothing. See
-  [runs/19_eco_round_1_swaps.rst](runs/19_eco_round_1_swaps.rst) and
-  [runs/20_eco_round_2_signoff.rst](runs/20_eco_round_2_signoff.rst).
-
-`signoff/pending` is empty, and the testbench has no failing run, so
-`tb/pending` does not exist.
-
-**The level `bwc_eco2`** adds counter snapshots and is in no release.
-Its RTL and bench patches were made again on the mended RTL and bench
-and pass the front checks (`make signoff-gate-eco2`). Its gate edit, route
-and repair rounds (`eco/bwc_eco2/*.tcl`, `flow/eco2.mk`,
-`flow/eco2_checks.mk`, `flow/eco2_equiv.mk`) ran at commit 192c2fa on
-release 1.0's `bwc_eco` database, which the mended layout replaces, so
-`make signoff` and CI no longer run them; they stay in the tree to be made
-again on release 1.1's database. The work so far, from runs 22 to 24:
-
-- The specification and interface give the change as a difference of
-  `bwc_eco2` (specification section 12, interface section 8), and the
-  design review its findings 13 to 17.
-- The RTL change and the bench and reference-model change are patches in
-  `eco/bwc_eco2/`, which make applies to a copy of `rtl/`, `tb/` and
-  `model/`. On the patched copy the sign-off command's `lock`, `design`,
-  `bench`, `coverage` and `mutants` checks pass, with 99.86% of lines,
-  98.63% of branches, 28 of 30 mutants of all modules and 20 of 20 of the
-  control logic; the four-state check passes too.
-- The gate edit (`eco/bwc_eco2/edit.tcl`) ran first on a copy of the
-  base's database after clock tree synthesis (run 22), then on the
-  `bwc_eco` final database (run 23): 720 cells added, placed legally with
-  every other cell locked, 0.89% of the instances touched. The route of
-  its 1,208 changed nets, with every other net held as fixed wiring,
-  converged to 0 violations in 14 minutes at 16.2 GB, with no DRT-1231
-  stop. Routed and extracted, the edit misses setup by 2.5 ps and hold by
-  47.6 ps on a new scan input.
-- Repair round 1 (run 24) added 122 cells, but the route of its 249
-  changed nets did not converge: 29 shorts were left between its new nets
-  and held wires beside its buffers. The route now leaves the nets with
-  M1 to M3 metal within 0.5 um of an edited cell to the router. With that
-  change the edit's route converged again (0 violations, 16 minutes,
-  16.8 GB, setup -0.9 ps), but round 1's route still stalled (77
-  violations after ten iterations) and was stopped. The next step is a
-  round that needs no route: buffering, hold delay cells and swaps made
-  by the edit itself or by threshold voltage swaps.
-- The sign-off command's `equiv` proved 16,548 of the 16,549 registers of
-  the edit against the patched RTL's netlist and left one register
-  outside the edit, `u_deliver.compare_section[1]`, undecided, so it
-  failed. The project's own proof of that register
-  (`make check-eco2-equiv-points`) proved it equal, and its fault case
-  gives a counterexample. The final database, its own checks and the
-  sign-off run of `bwc_eco2` have not run.
-- For the databases that `bwc_eco2` starts from, `make eco` was started
-  at commit a87e7aa, whose flow is release 1.0's, on an empty build
-  folder. Its routed base is the same file as release 1.0's (sha1
-  18c040d5...).
+**The level `bwc_eco2`** adds counter snapshots and is in no release. Its
+RTL and bench patches in `eco/bwc_eco2/` were made again on the mended RTL
+and bench and pass the front checks (`make signoff-gate-eco2`: bench,
+99.86% of lines, 98.63% of branches, 28 of 30 mutants and 20 of 20 in the
+control logic). Its gate edit, route and repair rounds
+(`eco/bwc_eco2/*.tcl`, `flow/eco2.mk`, `flow/eco2_checks.mk`,
+`flow/eco2_equiv.mk`) ran at commit 192c2fa on release 1.0's `bwc_eco`
+database (runs 22 to 24). They name cells of that netlist, and the mended
+layout replaces it, so `make signoff` and CI do not run them; they stay in
+the tree to be made again on release 1.1's database. On release 1.0's
+database the edit
+touched 0.89% of the instances and its 1,208 changed nets routed with no
+violation, but the first repair round's route stalled (77 violations after
+ten iterations), and the sign-off command's `equiv` left one register
+outside the edit undecided, which the project's own proof
+(`make check-eco2-equiv-points`) proved equal. Its final database and
+sign-off have not run.
 
 The measured results are compared with the targets in the following
 table. Figures marked run 25 are of the mended RTL of release 1.1. Every
