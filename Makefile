@@ -351,7 +351,9 @@ signoff-early: $(BUILD)/placed.odb
 SIGNOFF_SCRIPTS := check-floorplan check-floorplan-fault check-floorplan-gap-fault check-placed check-placed-fault \
                    check-targets-fault check-skew-fault check-skew-routed-fault check-scan-fault check-scan-enable-fault check-views-fault \
                    xcheck xcheck-selftest
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, and
+# SIGNOFF_FLAGS=--release applies the release bars. The command refuses the
+# two together: a release compares its figures with a record written first.
 SIGNOFF_FLAGS   ?=
 SIGNOFF_FINAL   := TARGETS_ODB=$(BUILD)/final.odb SCAN_ODB=$(BUILD)/final.odb SKEW_ODB=$(BUILD)/final.odb \
                    SCAN_ENABLE_ODB=$(BUILD)/final.odb \

@@ -117,10 +117,15 @@ it.
        tree.
      - low
      - The base tree keeps the port registers within 50.8 ps of the mean
-       arrival.
+       arrival, the registers at the scan data ports included, since
+       sign-off holds those to the same limit in func mode.
      - clock tree skew script (``make check-skew``), runs 04 and 06 on an
        earlier RTL and run 18 (34.9 ps); the sign-off clocks check of the
-       ECO revision with the frozen tree, run 20 (44.5 ps against 50.9 ps)
+       ECO revision with the frozen tree, run 20 (44.5 ps against 50.9 ps);
+       run 29, where sign-off found three scan chain heads 73.2 ps early
+       and the skew script, then blind to the scan ports, had read 33.9 ps;
+       run 30, with the scan ports in the tree's balancing and in the
+       script (38.2 ps)
    * - S1
      - Four beams of one set are pinned for the next symbol when a descriptor
        of a fifth beam of that set arrives. Its probe finds no victim and drops

@@ -761,9 +761,16 @@ macro wholly between, moves to that centre with its dummy loads.
 A clock stage on the routed database measures both on extracted wires and
 mends what is still out: each port register clocked more than 45 ps before
 the mean at SS gets a chain of delay buffers (BUFx2, about 20 ps each), and
-each leaf buffer standing as above moves. It is the one step after routing
-that routes, and it routes only the nets that it changed, with every other
-wire held. With nothing to mend it leaves the database as it is.
+each leaf buffer standing as above moves. A leaf net with a register clock
+pin over 55 ps of slew at SS gives its registers across an SRAM from its
+buffer to the nearest leaf net of the same clock gate on their side, and its
+buffer moves to the centre of its registers when it stands more than 20 um
+from it: in run 30 four row clock leaf buffers of slice 1 stood 39 to 51 um
+from their registers, at one end of a column along the SRAM's pin edge, and
+read up to 72.8 ps at TT. These wire-dominated slews read about 5% lower at
+TT than at SS. The stage is the one step after routing that routes, and it
+routes only the nets that it changed, with every other wire held. With
+nothing to mend it leaves the database as it is.
 
 9. Timing Budgets
 =================

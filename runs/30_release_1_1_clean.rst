@@ -209,6 +209,19 @@ placement,size,sdc,constrained,exceptions,slack,power,routing --record
 
 Every one of its checks passed (slack 36 of 36 items). The base's release
 run, ``signoff run signoff/bwc.toml -j 7 --release``, started at 09:59.
-The ECO revision's record run (the same checks with ``frozen`` and
-``goals``, ``-j 8``) followed its own scripts, and its release run was to
-follow that.
+
+The ECO revision's record run (``signoff run signoff/bwc_eco.toml -j 8
+--only placement,size,sdc,constrained,exceptions,slack,power,routing,frozen,goals
+--record --out build/signoff/bwc_eco_record``) ran from 09:59 to 10:25::
+
+   figures: synth_cells=1.1268e+05 die_area_um2=47973 core_area_um2=46971 cell_area_um2=15282 wire_length_um=1.1947e+06 power_mw=104.73 period_ns=1.0172 setup_slack_ns=0.010917 hold_slack_ns=0.001814 timed_endpoints=87161 exceptions=1 excepted_endpoints=0 eco_touched_pct=0.77474
+   SIGNOFF FAIL bwc_eco (not signed off): 9 passed; failed: goals; ...
+
+Its nine other checks passed (slack 36 of 36 items, frozen 10 of 10).
+``goals`` failed because the run, left without ``bench``, measured none of
+the bench figures that the specification's goals read (``this run
+measured no figure bench_hit_interval_cycles``); its ``eco_touched_pct``
+was computed (0.775%). The run wrote its figures to ``runs/signoff.csv``
+all the same, and the release run, which runs ``bench`` and ``goals``
+together, judges them. The ECO revision's release run, ``signoff run
+signoff/bwc_eco.toml -j 8 --release``, started at 10:25.
