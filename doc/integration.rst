@@ -12,27 +12,22 @@ levels have the same pins, outline, macros and clock tree. ``bwc`` and
 ``bwc_eco`` have the same function, and ``bwc_eco2`` differs from them only
 in the registers of the Bled-BWC Interface Specification, section 8.
 
-Release 1.0 is commit 850e576. It holds both revisions, built by ``make
-signoff`` of commit 8299f94 from an empty build folder (run 21, resumed
-twice on the same folder): ``bwc`` at 952.32 MHz gave ``SIGNOFF PASS`` under the release
-bars (setup +23.3 ps at SS, hold +2.7 ps at FF), and ``bwc_eco`` at
-983.04 MHz gave ``SIGNOFF PASS`` under the same bars (setup +10.2 ps, hold
-+2.7 ps, 0.30% of the instances touched). Run 21's databases are the
-same files as those of runs 18 (``bwc``) and 20 (``bwc_eco``), so their
-figures are run 21's. Each measured figure below names the run that gave
-it. Runs 18 to 21 keep the placement, wires and clock tree of run 15, so
-figures read from run 15's layout (pins, supply pins, chains, skew) hold
-for them. ``bwc_eco2`` is not signed off yet, and section 8 gives its
-state.
+Release 1.1 holds both revisions of the mended RTL (commits ad1efc8 and
+eecfd1c). The core reset acts one ``clk`` edge later than in release 1.0,
+and no AXI4-Lite access is accepted after the edge at which it first acts. A
+miss in the cycle after a hit whose pin cancelled no longer evicts the line
+just hit. Shift mode times ``scan_en``. The ports of release 1.1 behave as
+the Bled-BWC Interface Specification now states. Both revisions were laid
+out from an empty build folder in run 30, with the flow of commit e17a2cf:
+``bwc`` at 952.32 MHz gave ``SIGNOFF PASS`` under the release bars (setup +22.2 ps at SS, hold +1.8 ps at FF), and ``bwc_eco`` at 983.04 MHz gave ``SIGNOFF PASS`` under the same bars (setup +10.9 ps, hold +1.8 ps, 0.77% of the instances touched). Each measured figure below names the run that gave it. The
+pin positions and supply pins are read from run 15's LEF abstract: the
+floorplan scripts that fix them have not changed since run 15, and the
+views check of run 30 found every netlist port among the LEF pins.
 
-The RTL after release 1.0 mends three defects for release 1.1 (commits
-ad1efc8 and eecfd1c). The core reset acts one ``clk`` edge later than in
-release 1.0, and no AXI4-Lite access is accepted after the edge at which it
-first acts. A miss in the cycle after a hit whose pin cancelled no longer
-evicts the line just hit. Shift mode times ``scan_en``. The ports of
-release 1.1 behave as the Bled-BWC Interface Specification now states.
-Release 1.1 is not laid out yet, so every layout figure below is release
-1.0's, whose core reset acts at edges a+2 to b+1.
+Release 1.0 is commit 850e576, of the RTL before the mends, whose core
+reset acts at edges a+2 to b+1. Both of its revisions gave ``SIGNOFF PASS``
+under the release bars (run 21). ``bwc_eco2`` is not signed off, and
+section 8 gives its state.
 
 1. Clocks
 =========
@@ -59,10 +54,9 @@ them. In shift the setup uncertainty of both clocks is 300 ps.
 
 Both clock trees start at the clock pins on the south edge. The insertion
 delay to the registers is limited to 420 ps at SS (Bled-BWC Specification,
-section 8.5). On run 15's final database with extracted wires, ``lite_clk``
-has a mean insertion delay of 373.7 ps at SS (run 15, ``make check-skew``).
-The insertion delay of ``clk`` is not recorded for run 15. Both clocks must
-run during reset.
+section 8.5). On run 30's final database with extracted wires, the mean
+insertion delay at SS is 386.0 ps for ``clk`` and 407.4 ps for ``lite_clk``
+(``make check-skew``). Both clocks must run during reset.
 
 2. Resets and Integration Rules
 ===============================
@@ -174,7 +168,7 @@ table.
        sampled the request and the second at the seventh, on every delivery,
        whether it is served from the SRAMs, from the fill buffer or late. This
        is 6.30 ns in ``bwc`` and 6.10 ns in ``bwc_eco``. The testbench
-       measured 6 cycles on every hit (run 15 sign-off).
+       measured 6 cycles on every hit (run 30 sign-off).
      - Bled-BWC Interface Specification, section 3
    * - Two beats per beam
      - Beat 0 carries antennas 0 to 31 with ``wgt_last`` low, and beat 1
@@ -191,7 +185,7 @@ table.
    * - No backpressure
      - The weight output has no ready signal, so the beamformer takes every
        beat. With requests every second cycle ``wgt_valid`` stays high, and
-       the testbench measured one beam every 2 cycles (run 15 sign-off).
+       the testbench measured one beam every 2 cycles (run 30 sign-off).
      - Bled-BWC Interface Specification, section 3
    * - Idle and reset
      - ``wgt_valid`` is low between deliveries, and the other outputs then
@@ -306,12 +300,12 @@ and clock gate is timed, setup and hold, at the shift clocks. The tester must
 therefore change ``scan_en`` within that budget of a shift clock edge, as it
 does ``scan_in``.
 
-The block's registers on port paths are built to lie within 50.8 ps of the
-mean clock arrival. The run 18 sign-off measured them within 44.5 ps of it
-with extracted wires, against its limit of 52.5 ps, 5% of the base period
-(the project's own check read 34.9 ps on the same database). The clock tree is
-frozen for ``bwc_eco``, whose sign-off judged the same registers against
-50.9 ps, 5% of its period, and measured the same 44.5 ps (run 20). The inside budgets that these shares leave are
+The block's registers on port paths, those at the scan data ports
+included, are built to lie within 50.8 ps of the mean clock arrival. On run
+30's final database with extracted wires the project's own check measured
+them within 38.2 ps of it, against 52.5 ps, 5% of the base period, and
+the sign-off runs of both revisions measured 38.2 ps. The clock tree is frozen for ``bwc_eco``, whose sign-off judges
+the same registers against 50.9 ps, 5% of its period. The inside budgets that these shares leave are
 derived in the Bled-BWC Specification, section 9.
 
 5. Power
@@ -350,18 +344,18 @@ the specification's figure, not a measurement.
      - Value
      - Source
    * - Block power, ``func`` workload at 952.32 MHz, typical corner
-     - 104.1 mW
-     - run 18 sign-off
+     - 102.5 mW
+     - run 30 sign-off
    * - Block power, ``func`` workload at 983.04 MHz (``bwc_eco``), typical
        corner
-     - 106.4 mW
-     - run 20 sign-off
+     - 104.7 mW
+     - run 30 sign-off
    * - Macro power in it, 8 x 3.5 mW and 3 x 1.0 mW at full rate
      - 31 mW
      - specification
    * - Static IR drop, worst rail
-     - 2.78% of the supply (``bwc``), 2.85% (``bwc_eco``)
-     - run 18 and run 20 sign-off
+     - 2.77% of the supply (``bwc``), 2.84% (``bwc_eco``), both on VSS
+     - run 30 sign-off
    * - Static IR drop limit, each rail
      - 3% (21 mV)
      - specification
@@ -494,16 +488,12 @@ both ECO revisions, and the logic function in ``bwc_eco``. The rules of
 section 2, the pins of section 3 and the supply pins of section 5 therefore
 hold for all three levels, and the chains of section 6 as stated there.
 
-The routed base of run 18, timed at the ECO period with extracted
-parasitics, misses setup by 8.4 ps on 7 endpoints, with 120 distinct cells
-on the failing paths, 0.10% of its 115,224 placed cells (run 18,
-``make check-eco-margin``). Round 1 swapped 350 cells to SLVT and took the
-worst setup slack to +10.2 ps, with no wire changed; round 2 found nothing
-failing and changed nothing. Each round's netlist was proved equivalent to
-the frozen one. The sign-off of ``bwc_eco`` (run 20) measured setup
-+10.2 ps at SS, hold +2.7 ps at FF, port registers within 44.5 ps of the
-mean arrival, 106.4 mW, 2.85% drop, 0.30% of the instances touched and
-SLVT 0.3% of the cells, with no change to the frozen base.
+The final base of run 30, timed at the ECO period on its extracted wires,
+misses setup by 10.6 ps at SS (TNS -158.4 ps). Round 1 swapped 873 cells on
+the paths within 10 ps of the period to SLVT and took the worst setup slack
+to +10.9 ps, with no wire changed; round 2 found nothing failing and changed
+nothing. Each round's netlist was proved equivalent to the frozen one, and
+0.77% of the instances were touched, with SLVT 0.8% of the cells. The release run of ``bwc_eco`` (run 30) measured setup +10.9 ps at SS, hold +1.8 ps at FF, port registers within 38.2 ps of the mean, 104.7 mW and 2.84% drop, with no change to the frozen base.
 
 ``bwc_eco2`` is not signed off. Its RTL and bench patches pass the bench,
 coverage and mutation checks of the sign-off command. Its gate edit ran on
@@ -526,21 +516,23 @@ models and are therefore estimates.
 
    * - Figure
      - Why it is an estimate
-   * - Block power, 104.1 mW (run 18 sign-off) and 106.4 mW (run 20
-       sign-off)
+   * - Block power, 102.5 mW (``bwc``) and 104.7 mW (``bwc_eco``),
+       run 30 sign-off
      - About 31 mW of each is the specification's macro power.
-   * - Static IR drop, 2.78% and 2.85% (run 18 and run 20 sign-off)
+   * - Static IR drop, 2.77% and 2.84% (run 30 sign-off)
      - It is computed from that power, with the macros' current.
    * - Setup and hold slack of paths that start or end at a macro pin, in
        every run and in the Liberty views
      - The macros' delays are typical values with the 10% derate. The worst
-       setup paths of the run 18 and run 20 sign-offs start at an input port
-       and at a register, and end at registers.
+       setup path of run 30's ``bwc`` sign-off runs from a register to a
+       register (``u_probe.lines_select[2]`` to
+       ``u_deliver.ram_read_row[1]``).
    * - Inside budgets from or to a macro pin (Bled-BWC Specification,
        section 9)
      - They start from the derated 240 ps clock to output and 55 ps setup.
-   * - Setup at the ECO period of the base, -8.4 ps (run 18)
-     - Its worst path ends at a macro's data input, with the derated setup.
+   * - Setup at the ECO period of the base, -10.6 ps (run 30, ECO round 1
+       before its swaps)
+     - The paths that it swapped may start or end at a macro pin.
 
 The pins, outline, port budgets, scan chains and the cycle counts of the
 testbench do not depend on these models.

@@ -225,3 +225,53 @@ was computed (0.775%). The run wrote its figures to ``runs/signoff.csv``
 all the same, and the release run, which runs ``bench`` and ``goals``
 together, judges them. The ECO revision's release run, ``signoff run
 signoff/bwc_eco.toml -j 8 --release``, started at 10:25.
+
+The base's release run ended at 10:44::
+
+   SIGNOFF PASS bwc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Among its items:
+
+=================================  ==============================================
+Item                               Result
+=================================  ==============================================
+slack                              36 of 36: setup +22.2 ps at SS
+                                   (``u_probe.lines_select[2]`` to
+                                   ``u_deliver.ram_read_row[1]``), hold +1.8 ps
+                                   at FF on a scan input
+clocks, port_skew func SS ``clk``  38.2 ps (limit 52.5 ps), 0 of 2,267 port
+                                   registers over
+clocks, slew func and shift TT     47.2 ps (limit 60 ps), 0 of 16,390 pins over
+electrical, slew func SS           318.7 ps worst (limit 320 ps), 0 pins over
+ir                                 VDD 2.30%, VSS 2.77% (limit 3%)
+power                              102.5 mW on the workload at TT
+drc, lvs, routing                  pass: 0 violations, 0 shorts, 0 of 113,093
+                                   nets open
+bench, coverage, mutants           16 of 16 items; 99.85% lines, 98.24%
+                                   branches; 28 of 30 and 20 of 20
+gatesim, equiv, rtl                pass (24, 6 and 7 items)
+record                             20 of 20 figures within 2% of the record
+=================================  ==============================================
+
+The ECO revision's release run ended at 11:11::
+
+   SIGNOFF PASS bwc_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with setup +10.9 ps at SS at the ECO period (``u_deliver.select_row`` to
+``g_slice[1].u_slice.slice_data[6]``), hold +1.8 ps at FF, port registers
+within 38.2 ps of the mean (limit 50.9 ps), clock pin slew 47.2 ps at TT,
+IR drop 2.84% on VSS, 104.7 mW, ``frozen`` 10 of 10 items with no change,
+``goals`` 8 of 8 (0.775% touched) and ``record`` 21 of 21.
+
+9. Open
+=======
+
+- ``make signoff`` did not run as one command: its base steps ran by hand
+  beside ``make signoff-eco``, and the figures were recorded by ``--only``
+  runs before the release runs, since the command refuses ``--release``
+  with ``--record``.
+- Hold is +1.8 ps at FF and the worst data slew 318.7 ps against 320 ps
+  in both revisions.
+- CI (``.ci/run`` on a clean clone of commit b4a0da9, empty HOME,
+  ``NUM_CORES=2`` beside this run) passed in 36 minutes; it builds only up
+  to placement.

@@ -54,8 +54,8 @@ Runs 26 and 27 give the routed database's figures before its repair. Run 28
 gives the flow's own figures after the swaps, ``bwc`` at 1.050 ns and
 ``bwc_eco`` at 1017.25 ps, with hold at FF, and run 29 those of the
 sign-off run of ``bwc`` on run 28's layout, which failed on clocks. Run 30
-gives the sign-off command's figures of ``bwc`` (setup at SS, hold at FF,
-cell area) and the flow's figure of ``bwc_eco``'s setup at the ECO period. The figures
+gives the figures of its release runs, ``bwc`` at 1.050 ns and ``bwc_eco``
+at 1017.25 ps, with hold at FF. The figures
 of runs 18 and 20 are those of their sign-off runs; run 21 gives those of
 its two release runs, ``bwc`` at 1.050 ns and ``bwc_eco`` at 1017.25 ps.
 

@@ -31,9 +31,9 @@ The three levels are listed in the following table.
 
 | Level | Core clock | Function | Status |
 |---|---|---|---|
-| `bwc` | 952.32 MHz | as specified (interface sections 1 to 7) | release 1.0, commit 850e576: `SIGNOFF PASS` on the RTL before the mends; release 1.1 (mended RTL): bench and front checks pass, laid out to GDS (run 28), sign-off runs under way, not signed off |
-| `bwc_eco` | 983.04 MHz | as `bwc` | as `bwc`: release 1.0 `SIGNOFF PASS`; release 1.1 laid out to GDS by its ECO rounds (run 28), not signed off |
-| `bwc_eco2` | 983.04 MHz | as `bwc`, with five counter snapshot registers and `CAPABILITY` bit 24 (interface section 8) | in no release: its RTL and bench patches, made again on the mended RTL, pass the front checks; its gate edit ran on release 1.0's `bwc_eco` database (runs 23, 24) and is to be made again on release 1.1's; not signed off |
+| `bwc` | 952.32 MHz | as specified (interface sections 1 to 7) | release 1.1 (mended RTL, run 30): `SIGNOFF PASS` under the release bars; release 1.0, commit 850e576: `SIGNOFF PASS` on the RTL before the mends |
+| `bwc_eco` | 983.04 MHz | as `bwc` | release 1.1 (run 30): `SIGNOFF PASS` under the release bars; release 1.0: `SIGNOFF PASS` |
+| `bwc_eco2` | 983.04 MHz | as `bwc`, with five counter snapshot registers and `CAPABILITY` bit 24 (interface section 8) | in no release: its RTL and bench patches, made again on the mended RTL, pass the front checks; its gate edit ran on release 1.0's `bwc_eco` database (runs 22 to 24, commit 192c2fa) and is to be made again on release 1.1's; not signed off |
 
 ## Status
 
@@ -75,10 +75,10 @@ signed both levels off beside it:
 - `bwc`: 54 cells swapped to SLVT on the routed database, setup +22.2 ps at
   SS and hold +1.8 ps at FF on the flow's extraction, port registers
   -38.2 to +32.9 ps from the mean, worst clock pin slew 59.4 ps at SS.
-  Its own scripts pass on the final database with their fault cases, and the sign-off command's timing, power, routing, size, placement and constraint checks pass (`--only`, recorded); its release run is under way.
+  Its own scripts pass on the final database with their fault cases, and its release run gave `SIGNOFF PASS bwc: 29 passed` (`signoff run signoff/bwc.toml -j 7 --release`, after the figures were recorded by a run of their own): port registers within 38.2 ps of the mean against 52.5 ps, clock pin slew 47.2 ps at TT against 60 ps, setup +22.2 ps, hold +1.8 ps, IR drop 2.77%.
 - `bwc_eco`: round 1 swapped 873 cells (0.77% of the instances) and took
   setup at the ECO period from -10.6 to +10.9 ps at SS; round 2 found
-  nothing failing and changed nothing. Its round checks pass (equivalence proved for each round); its own scripts, recorded figures and release run are under way.
+  nothing failing and changed nothing. Its round checks and own scripts pass (each round proved equivalent to the frozen netlist, 16 of 16 chains shift, SLVT 0.8%), and its release run gave `SIGNOFF PASS bwc_eco: 30 passed` (`signoff run signoff/bwc_eco.toml -j 8 --release`): setup +10.9 ps at SS at the ECO period, hold +1.8 ps, port registers within 38.2 ps against 50.9 ps, no change to the frozen base.
 
 See [runs/30_release_1_1_clean.rst](runs/30_release_1_1_clean.rst), and
 [runs/29_release_1_1_clocks.rst](runs/29_release_1_1_clocks.rst) for the
@@ -111,117 +111,99 @@ outside the edit undecided, which the project's own proof
 sign-off have not run.
 
 The measured results are compared with the targets in the following
-table. Figures marked run 25 are of the mended RTL of release 1.1. Every
-layout figure is still release 1.0's, of the RTL before the mends, since
-release 1.1's layout (run 28) has no finished sign-off run yet. Figures
-marked run 21 come from the release runs of run 21 (commit 8299f94) and
-its own scripts, whose figures equal those recorded in `runs/signoff.csv`
-by runs 18 and 20, apart from the setup and hold rows of `bwc_eco`, which
-run 28's slack check replaced; the earlier runs named are those
-that measured a figure before the layout (placement, starting
-utilization). CI figures are from `.ci/run` on a clean clone of commit
-8411273 with HOME unset (exit 0); `.ci/run` was run again on a clean clone
-of commit 307401e with HOME unset: exit 0 in 36 minutes, and on a clean
-clone of commit 850e576 (release 1.0) with HOME unset: exit 0 in 34 minutes,
-and on a clean clone of commit 2417fa9, which adds the front checks of
-`bwc_eco2`, with HOME unset: exit 0 in 25 minutes (1,480 s). Every check
-printed its pass line, and the only failing lines in its log are those of
-the fault cases, which must fail. Run records are in
-[runs/](runs/README.rst).
+table. Layout and sign-off figures are those of run 30 (release 1.1, the
+flow of commit e17a2cf, from an empty build folder): the sign-off
+command's recorded figures in `runs/signoff.csv`, its release runs, and the
+own scripts on the final databases. Front-check figures are from `.ci/run`
+on a clean clone of commit b4a0da9 with an empty HOME (exit 0 in 36
+minutes, with `NUM_CORES=2` for the flow part, beside a layout run): every
+check printed its pass line, and the only failing lines in its log are
+those of the fault cases, which must fail. Figures of placement and
+starting utilization name the runs that first measured them. Run records
+are in [runs/](runs/README.rst).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Hit latency, request to first beat | at most 6 cycles, equal on every hit | 6 on every hit, both revisions | bench, run 21, both sign-off runs |
-| Hit throughput | 1 beam every 2 cycles | 2.000 cycles | bench `workload`, run 21, both sign-off runs |
-| Fill throughput, no deliveries pending | max(3, 64/L) = 4 cycles at L = 16 | 4.000 cycles | bench `fill_rate`, run 21, both sign-off runs |
-| Mutants caught, all modules | at least 26 of 30 | 28 of 30 (mended RTL: 28 of 30) | signoff mutants, CI and run 21; run 25 |
-| Mutants caught, control logic | at least 14 of 20 | 20 of 20 (mended RTL: 20 of 20, after the bypass case for survivor 96) | signoff mutants, CI and run 21; run 25 |
-| Line and branch coverage | at least 90% each | 99.9% lines, 98.2% branches (mended RTL: 99.85%, 98.24%) | signoff coverage, CI and run 21; run 25 |
-| Placed worst setup slack (SS, OCV, ideal clocks) | no worse than -52.5 ps | +9.55 ps (run 12: -109.5 ps) | runs 13 and 15 (the same figures) |
+| Hit latency, request to first beat | at most 6 cycles, equal on every hit | 6 on every hit | bench, CI (commit b4a0da9) |
+| Hit throughput | 1 beam every 2 cycles | 2.000 cycles | bench `workload`, CI |
+| Fill throughput, no deliveries pending | max(3, 64/L) = 4 cycles at L = 16 | 4.000 cycles | bench `fill_rate`, CI |
+| Mutants caught, all modules | at least 26 of 30 | 28 of 30 | signoff mutants, CI |
+| Mutants caught, control logic | at least 14 of 20 | 20 of 20 | signoff mutants, CI |
+| Line and branch coverage | at least 90% each | 99.85% lines, 98.24% branches | signoff coverage, CI |
+| Placed worst setup slack (SS, OCV, ideal clocks) | no worse than -52.5 ps | +9.55 ps (run 12: -109.5 ps) | runs 13 and 15, release 1.0's RTL |
 | Starting utilization | 52% | 52.1% (outline kept at the locked 192.10 by 249.73 um) | run 13 |
-| Outline | 1.3 high by 1 wide, 47,950 to 48,000 um2 | 249.73 um high by 192.10 um wide, 47,973 um2 | run 21 sign-off |
-| Placed instances | 97,500 within 10% (plan corrected at L = 16; 51,000 was an estimate) | 98,766 (+1.3%) | runs 13, 15 and 21, `make check-targets` |
-| SLVT share, base | at most 15% | 0.1% (66 cells) | run 21, `make check-targets` |
-| Port registers from the mean clock arrival, estimated wires | within 50.8 ps | -27.1 to +28.1 ps | run 15, tree step |
-| lite_clk insertion, extracted, SS | at most 420 ps | 373.7 ps | run 21, `make check-skew` on the final database |
-| Scan chains | 16, each in one clock domain, shifting | 16 chains shift on both revisions (three of 1,086, twelve of 1,087, one of 87) | run 21, `make check-scan` on both final databases |
-| Setup at SS, both modes, extracted, `bwc` | met at 952.32 MHz | +23.3 ps (run 15: -31.8 ps) | run 21 sign-off |
-| Hold at SS and FF, both modes, extracted, `bwc` | met | +2.7 ps (FF) | run 21 sign-off |
-| Setup at the ECO period, routed base, extracted | cells on failing paths well under 4% | -8.4 ps at 1017.25 ps, 7 endpoints, 120 cells (0.10%) | run 18 (commit ebda9e8), `make check-eco-margin`; the same database as run 21's |
-| Port registers from the mean clock arrival, extracted | within 52.5 ps (`bwc`), 50.9 ps (`bwc_eco`) | 44.5 ps (project check: 34.9 ps) | run 21, both sign-off runs and `make check-skew` |
-| Slew limit | met | met, 294 ps worst at SS | run 21, both sign-off runs |
-| Clock-pin slew at TT | at most 60 ps | met, 42.0 ps worst | run 21, both sign-off runs |
-| Static IR drop | at most 3% per rail | 2.78% (`bwc`), 2.85% (`bwc_eco`) worst rail | run 21, both sign-off runs |
-| DRC, LVS and routing | no class beyond a stock block's, no marker | pass | run 21, both sign-off runs |
-| Power, func workload, TT | reported | 104.1 mW (`bwc`), 106.4 mW (`bwc_eco`) | run 21, both sign-off runs |
-| ECO: setup at 983.04 MHz, both modes, extracted | met | +10.2 ps at SS | run 21 sign-off |
-| ECO: hold at SS and FF, both modes, extracted | met | +2.7 ps (FF) | run 21 sign-off |
-| ECO: touched instances | at most 4% | 0.30% (350 swaps, in round 1) | run 21, `make check-eco-touched`; sign-off goal 0.304% |
-| ECO: SLVT share | at most 28% | 0.3% | run 21, `make check-eco-touched` |
-| ECO: equivalence with the frozen netlist | equivalent, each round | pass, rounds 1 and 2 and the final database | run 21, sign-off command `equiv` |
-| ECO: frozen macros, pins, outline, clock tree | unchanged | 0 changes | run 21 sign-off `frozen` |
-| ECO: sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, release bars | run 21 sign-off |
-| `bwc_eco2`: bench at 983.04 MHz on the patched RTL | every run passes | pass, 12 runs (sign-off `bench` 16 of 16 items) | run 22 |
-| `bwc_eco2`: line and branch coverage | at least 90% each | 99.86% lines, 98.63% branches (on the mended RTL too) | runs 22 and 25, signoff coverage |
-| `bwc_eco2`: mutants caught | at least 26 of 30, and 14 of 20 in the control logic | 28 of 30, 20 of 20 (mended RTL, commit 65d8b1d: 28 of 30, 20 of 20) | runs 22 and 25, signoff mutants |
-| `bwc_eco2`: touched instances against `bwc_eco` | at most 1.5% | not measured on the `bwc_eco` database (0.90% on the trial copy) | run 22 |
-| `bwc_eco2`: SLVT share | at most 28% | not measured | none yet |
-| `bwc_eco2`: setup and hold at 983.04 MHz, both modes, extracted | met | not measured | none yet |
-| `bwc_eco2`: equivalence with the patched RTL's netlist | equivalent, the edit and each round | not run on the `bwc_eco` database (trial copy: 16,548 of 16,549 registers, one undecided) | run 22 |
-| `bwc_eco2`: sign-off | `SIGNOFF PASS` | not run | none yet |
-| Release 1.1 (mends) | clean `make signoff`, both released levels, `--release` | not made: both levels are laid out to GDS from an empty build folder, and their sign-off runs were under way | runs 25 to 28 |
-| Release 1.0 | clean `make signoff`, both revisions, `--release` | made: `make signoff` of 8299f94 from an empty build folder, both revisions `SIGNOFF PASS` under `--release`; release commit 850e576 | run 21 |
+| Outline | 1.3 high by 1 wide, 47,950 to 48,000 um2 | 249.73 um high by 192.10 um wide, 47,973 um2 | run 30 sign-off |
+| Placed instances | 97,500 within 10% (plan corrected at L = 16; 51,000 was an estimate) | 97,678 (+0.2%) | run 30, `make check-targets` |
+| SLVT share, base | at most 15% | 0.0% (54 cells) | run 30, `make check-targets` |
+| Port registers from the mean clock arrival, extracted | within 52.5 ps (`bwc`), 50.9 ps (`bwc_eco`), scan data ports included | 38.2 ps (project check, limit 50.8 ps); sign-off: 38.2 ps | run 30, `make check-skew` and the `bwc` release run |
+| lite_clk insertion, extracted, SS | at most 420 ps | 407.4 ps | run 30, `make check-skew` |
+| Clock-pin slew at TT | at most 60 ps | 47.2 ps worst (the flow's figure over SS and FF: 59.4 ps) | run 30 `bwc` release run; clock stage |
+| Slew and capacitance limits (Liberty) | met | met: slew 318.7 ps worst at SS (limit 320 ps), 13.2 fF worst | run 30 `bwc` release run |
+| Scan chains | 16, each in one clock domain, shifting | 16 chains shift on both revisions (two of 1,086, thirteen of 1,087, one of 87) | run 30, `make check-scan` on both final databases |
+| Scan enable timed, shift mode | every SE pin and clock gate test enable | 0 of 16,451 SE pins untimed, setup and hold | run 30, `make check-scan-enable` |
+| Setup at SS, both modes, extracted, `bwc` | met at 952.32 MHz | +22.2 ps | run 30 sign-off (recorded) |
+| Hold at SS and FF, both modes, extracted, `bwc` | met | +1.8 ps (FF) | run 30 sign-off (recorded) |
+| Power, func workload, TT | reported | 102.5 mW (`bwc`), 104.7 mW (`bwc_eco`) | run 30 sign-off (recorded) |
+| Static IR drop | at most 3% per rail | 2.77% (`bwc`), 2.84% (`bwc_eco`) worst rail (VSS) | run 30 release runs |
+| DRC, LVS and routing | no class beyond a stock block's, no marker | pass: no DRC violation, LVS clean, no open or short, both revisions | run 30 release runs |
+| ECO: setup at 983.04 MHz, both modes, extracted | met | +10.9 ps at SS | run 30 |
+| ECO: hold at SS and FF, both modes, extracted | met | +1.8 ps (FF) | run 30 |
+| ECO: touched instances | at most 4% | 0.77% (873 swaps, in round 1) | run 30, `make check-eco-touched` |
+| ECO: SLVT share | at most 28% | 0.8% | run 30, `make check-eco-touched` |
+| ECO: equivalence with the frozen netlist | equivalent, each round | pass, rounds 1 and 2 and the final database | run 30, sign-off command `equiv` in each round's checks and the release run |
+| ECO: frozen macros, pins, outline, clock tree | unchanged | 0 changes | run 30 release run, `frozen` |
+| `bwc` sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks, release bars (`--release`) | run 30 | run 30 |
+| `bwc_eco` sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks, release bars (`--release`) | run 30 |
+| `bwc_eco2`: bench, coverage and mutants on the patched RTL | as for `bwc` | pass: 99.86% lines, 98.63% branches, 28 of 30 and 20 of 20 mutants | CI (commit b4a0da9), `make signoff-gate-eco2` |
+| `bwc_eco2`: touched instances, SLVT share, timing, equivalence, sign-off | at most 1.5%, 28%; met; equivalent; `SIGNOFF PASS` | not measured on a release 1.1 database | none yet |
+| Release 1.1 (mends) | clean `make signoff`, both released levels, `--release` | made: both levels `SIGNOFF PASS` under `--release` from an empty build folder, with every own script passing; the figures recorded first by runs of their own, and `make signoff` ran as its two halves side by side | run 30 |
+| Release 1.0 | clean `make signoff`, both revisions, `--release` | made: both revisions `SIGNOFF PASS` under `--release`; release commit 850e576 | run 21 |
 
 Open items and known weaknesses:
 
-- Release 1.1 is laid out to GDS (run 28) but not signed off, and every
-  layout figure in the table above is still release 1.0's. Without the
-  routed repair round, the base keeps the routed slews (worst 300 ps
-  against the Liberty limit of 320 ps) and the routed hold slack at FF
-  (+0.1 ps on the flow's extraction, where release 1.0's repair had
-  worked to a 5 ps margin).
-- The edit scripts of `bwc_eco2` (`eco/bwc_eco2/edit.tcl` and the route,
-  rounds and repair beside it) name cells of release 1.0's `bwc_eco`
-  netlist, such as the core reset synchronizer's second stage, which the
-  mended RTL now follows with a register. They ran at commit 192c2fa and
-  have not run on the mended design.
-- `bwc_eco2` is not signed off: its repair rounds, final database, own
-  scripts on it and sign-off run are still to come. The held-wire route
-  has converged on the edit twice but twice stalled on repair round 1, and it
-  now reroutes seven nets of the edit, three of them clock nets, for a
-  pin contact on a gcell line. On the edit the
-  sign-off command's `equiv` left one register outside the edit undecided
-  (`u_deliver.compare_section[1]`), which the final database may repeat;
-  the project's own proof stands in for that register only.
-- The counter flip-flops of `bwc_eco2` take the names of the patched
-  RTL's netlist, whose cell suffix differs, because `equiv` pairs
-  registers by name. Each renamed cell counts as removed and added in the
-  touched figures, and the `[frozen]` table of `bwc_eco2` lists the
-  counters with the new flip-flops as clock tree exceptions.
+- Hold at FF is +1.8 ps in `bwc` on the sign-off command's timing: the
+  routed database keeps its routed hold slack, since the flow no longer
+  repairs after routing (run 28), where release 1.0's routed repair had
+  worked to a 5 ps margin.
+- The worst data slew is 318.7 ps at SS against Liberty's 320 ps
+  (`u_out.g_data[3].data[10]`, `bwc` release run of run 30): the flow
+  repairs slew to 250 ps only up to the global route, and the routed
+  database keeps what routing gave.
+- The clock stage on the routed database is a mend after the fact. The
+  tree's own repair now takes stray leaf buffers and the scan port
+  registers at their source, but a leaf buffer at the end of a long row of
+  registers with no SRAM between (run 30: four in slice 1) is found only
+  on extracted wires. Its new procedures repeat the leaf test of
+  `clock_move_stray_leaf_buffers` in `flow/lib/clock.tcl`, which is part
+  of the clock tree stage's digest and so was left as run 30 read it.
+- The sign-off command refuses `--release` together with `--record`, so
+  `make signoff SIGNOFF_FLAGS="--release --record"` cannot serve; the
+  figures are recorded by a run of their own first (run 30, section 8).
+- The `make signoff` target runs the two levels one after the other. Run
+  30 ran the base's steps by hand beside `make signoff-eco`, with the same
+  scripts and flags, to fit the session.
+- The edit scripts of `bwc_eco2` (`eco/bwc_eco2/edit.tcl` and the rounds
+  and repair beside it) name cells of release 1.0's `bwc_eco` netlist and
+  have not run on the mended design; its first repair round's route did
+  not converge, and `equiv` left one register undecided there.
+- The counter flip-flops of `bwc_eco2` take the names of the patched RTL's
+  netlist, so each renamed cell counts as removed and added in its touched
+  figures, and its `[frozen]` table lists them as clock tree exceptions.
 - The bench of `bwc_eco2` places a lite reset at five offsets around the
   snapshot write but no core reset at the write's own edges.
 - The bench runs are seeded, and the sign-off command runs the default
   seed only. Other seeds were run by hand (run 26): `pinned_set` with
   seeds 1 to 22, the other runs with seeds 2 to 8.
-
-- Run 21 was not one uninterrupted command: it was started three times on
-  the same checkout and build folder (section 1 of its record), and the
-  ECO revision's files were built by a second make beside it. Every file
-  was built by make from the committed files of commit 8299f94.
-- CI takes 25 minutes on commit 2417fa9 (31 to 36 minutes before, with
-  fewer checks side by side) against an aim of 20. The CI run of commit
-  99ce433 passed in 56 minutes (3,364 s), and `.ci/run` on a clean clone
-  of commit 3e4852d with HOME unset passed in 46 minutes (2,738 s), beside
-  a layout run.
-- Round 2's route of sized or added cells has not run since the route of
-  run 17 stopped on a scan input pin (DRT-1231) and its repeat in the same
-  session did not converge. The rounds needed no route, so that weakness
-  did not bind, but it stands for any later round that sizes.
-- The opening and closing of the swap step (`flow/bwc/swap.tcl`: read the
-  database and extract; write the database with the kept parasitics)
-  repeat those of the ECO rounds (`flow/lib/eco_round.tcl`). They were
-  kept apart so that the release was built from the code that runs 18 to
-  20 had run.
+- CI takes 36 minutes (commit b4a0da9, beside a layout run) against an aim
+  of 20, and it builds only up to placement, so the clock tree and the
+  stages after it are not in CI.
+- Round 2's route of sized or added cells has not run since run 17's
+  route stopped on a scan input pin (DRT-1231). The rounds of runs 21 and
+  30 needed no route, but the weakness stands for a round that sizes.
+- The opening and closing of the swap step (`flow/bwc/swap.tcl`) repeat
+  those of the ECO rounds (`flow/lib/eco_round.tcl`).
+- The views rules restart on the dates of `flow/lib/views.tcl` and
+  `flow/views.mk`, not on their content.
 - The project's skew check uses 50.8 ps, where 5% of the ECO period is
   50.86 ps and the documents say 50.9 ps.
 - The SRAM and register-file timing views are typical only, so paths that
@@ -254,7 +236,7 @@ The project needs these tools on the machine, and CI stops if one is missing:
 | `make eco-checks` | the checks of each ECO round: timing at the ECO period in both modes at SS and FF, the touched and SLVT shares, and the sign-off command's equivalence proof against the frozen netlist |
 | `make check-eco-margin`, `make check-eco-touched` | a routed database timed at the ECO period with extracted parasitics, and the touched and SLVT shares of the ECO against the frozen base |
 | `make rc-correlation` | the global route's wire estimate against extraction on the 200 worst endpoints |
-| `make signoff` | the two released levels: the whole flow to GDS and views, the own checks with their fault cases (floorplan, placement, targets, skew and insertion, scan shift and scan enable timing on the final database, views, four-state reset) and the full sign-off run of `bwc`, then `make signoff-eco`; `SIGNOFF_FLAGS=--release` makes the sign-off runs release runs, `SIGNOFF_FLAGS=--record` records their figures |
+| `make signoff` | the two released levels: the whole flow to GDS and views, the own checks with their fault cases (floorplan, placement, targets, skew and insertion, scan shift and scan enable timing on the final database, views, four-state reset) and the full sign-off run of `bwc`, then `make signoff-eco`; `SIGNOFF_FLAGS=--release` makes the sign-off runs release runs, `SIGNOFF_FLAGS=--record` records their figures (the command refuses both at once: record first) |
 | `make signoff-eco` | the ECO rounds and their checks, the views of `bwc_eco`, the touched, margin and scan checks on its final database with their fault cases, and its full sign-off run |
 | `make eco2-source`, `make bench-eco2`, `make signoff-gate-eco2` | the patched copy of `rtl/`, `tb/` and `model/` for `bwc_eco2`, its bench at the ECO period, and the sign-off command's front checks on it |
 | `make eco2` | the `bwc_eco2` gate edit on a copy of the `bwc_eco` final database, the route of the changed nets, the repair rounds, and the revision's final report and GDS |
