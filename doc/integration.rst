@@ -12,8 +12,8 @@ levels have the same pins, outline, macros and clock tree. ``bwc`` and
 ``bwc_eco`` have the same function, and ``bwc_eco2`` differs from them only
 in the registers of the Bled-BWC Interface Specification, section 8.
 
-Release 1.1 holds both revisions of the mended RTL (commits ad1efc8 and
-eecfd1c). The core reset acts one ``clk`` edge later than in release 1.0,
+Release 1.1 is commit b7daada. It holds both revisions of the mended RTL
+(commits ad1efc8 and eecfd1c). The core reset acts one ``clk`` edge later than in release 1.0,
 and no AXI4-Lite access is accepted after the edge at which it first acts. A
 miss in the cycle after a hit whose pin cancelled no longer evicts the line
 just hit. Shift mode times ``scan_en``. The ports of release 1.1 behave as

@@ -37,8 +37,10 @@ The three levels are listed in the following table.
 
 ## Status
 
-**Release 1.1** mends three defects of release 1.0 in both released
-levels:
+**Release 1.1** is commit b7daada, which this README names by its commit,
+since no release tag is in the repository; later commits change documents
+only. Both released levels gave `SIGNOFF PASS` under the release bars
+(run 30). It mends three defects of release 1.0 in both released levels:
 
 - An AXI4-Lite access could be accepted inside a core reset, when `rst_n`
   was first sampled low at an odd core edge. The core reset now passes one
@@ -156,7 +158,7 @@ are in [runs/](runs/README.rst).
 | `bwc_eco` sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks, release bars (`--release`) | run 30 |
 | `bwc_eco2`: bench, coverage and mutants on the patched RTL | as for `bwc` | pass: 99.86% lines, 98.63% branches, 28 of 30 and 20 of 20 mutants | CI (commit b4a0da9), `make signoff-gate-eco2` |
 | `bwc_eco2`: touched instances, SLVT share, timing, equivalence, sign-off | at most 1.5%, 28%; met; equivalent; `SIGNOFF PASS` | not measured on a release 1.1 database | none yet |
-| Release 1.1 (mends) | clean `make signoff`, both released levels, `--release` | made: both levels `SIGNOFF PASS` under `--release` from an empty build folder, with every own script passing; the figures recorded first by runs of their own, and `make signoff` ran as its two halves side by side | run 30 |
+| Release 1.1 (mends) | clean `make signoff`, both released levels, `--release` | made, release commit b7daada: both levels `SIGNOFF PASS` under `--release` from an empty build folder, with every own script passing; the figures recorded first by runs of their own, and `make signoff` ran as its two halves side by side | run 30 |
 | Release 1.0 | clean `make signoff`, both revisions, `--release` | made: both revisions `SIGNOFF PASS` under `--release`; release commit 850e576 | run 21 |
 
 Open items and known weaknesses:
